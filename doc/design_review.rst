@@ -1,0 +1,148 @@
+==========================
+Hyrrokkin-LZ design review
+==========================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each row below is a fault shown with such a
+case, the fix that went into the plan, and the testbench run or flow run that
+must cover it. Rows R1 to R13 come from the plan review, and rows S1 and S2
+from a second review of the changed architecture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 27 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A short page after a full one finds the old page's roots, because a
+       256-cycle clear of the head table outlasts the load of a 4-byte or
+       1 KB page. A root of 5000 then gives a wrapped distance of 3192 and
+       the walk follows old nodes.
+     - high
+     - 256 word-valid flops, cleared in one cycle at page start. A word with
+       its flop clear reads as four empty roots.
+     - bench run edges (a 1-beat and a 1 KB page after a full page); netlist
+       simulation from random SRAM contents
+   * - R2
+     - The trailing node writes of a descent had no cycle. In a run of
+       spaces, position 501 reads root 500 before 500's write lands and
+       follows a stale link.
+     - high
+     - Trailing writes go in the next position's free bank cycles, and a
+       read of a node with a held write is served from the walker's
+       registers.
+     - bench run matches (runs of 5 to 63 equal bytes, zero padding); the
+       walker's assertion of one request per node bank per cycle
+   * - R3
+     - With ``m_tok_ready`` low the trace is gated off with ``m_tok_valid``
+       high, and a core reset alone leaves ``m_tok_valid`` high through and
+       after the reset.
+     - high
+     - Every clock gate's enable is forced on in reset. The minimum reset
+       length covers the gate's latch and two edges.
+     - bench run resets (``rst_n`` alone with the token port stalled);
+       four-state simulation after reset
+   * - R4
+     - An all-zero page ends in a taken match to the page end, and an empty
+       chunk opened at the page end left ``m_tok_last`` without a beat. A
+       zero-length page had the same fault.
+     - medium
+     - No chunk opens at the page end. ``m_tok_last`` marks the beat with the
+       final token, and an empty page gives one beat with keep 2'b00.
+     - bench run edges (all-zero page, empty page, page ending in a taken
+       match)
+   * - R5
+     - An APB access during a core reset alone either holds ``apb_pready``
+       low for the whole reset or returns cleared data as valid.
+     - medium
+     - The core reset is synchronized into ``pclk``. Such an access ends at
+       once with ``apb_pslverr`` and no effect.
+     - bench run resets (read and write in each handshake phase with
+       ``rst_n`` alone)
+   * - R6
+     - The last two chunks of a page are priced and traced while the next
+       page overwrites history rows 240 to 255, so their literal bytes are
+       lost.
+     - high
+     - The literal byte travels in the match-list word and the choice word.
+       Only the walker reads history.
+     - bench run backpressure (back-to-back full pages with incompressible
+       tails and token backpressure)
+   * - R7
+     - p = "abcdf" meets root 50 = "abcde" and then 30 = "abcdg". The old
+       relink wrote p's node with a left link that was never read, and node
+       50 left the tree.
+     - high
+     - p's own word is held in a register and written once when its descent
+       ends.
+     - bench run matches (descents that meet candidates on both sides)
+   * - R8
+     - A taken match wrote null into both pending links, so the candidate's
+       subtrees left the tree and a later 40-byte match was found as a
+       4-byte one.
+     - medium
+     - On a taken match or an all-equal compare to the page end, p takes the
+       candidate's two links.
+     - bench run matches (a taken match followed by a position that needs
+       the candidate's subtree)
+   * - R9
+     - The floorplan columns left out the macro halos. The macro columns
+       need 210.9 um against 190 um, and the 8.36 um choice macros sat in an
+       8 um column.
+     - medium
+     - Macro columns are the macro width plus 4 um, and logic columns take
+       the rest of the frozen width.
+     - floorplan check in CI; first placed run and its picture
+   * - R10
+     - A clock tap at the register centroid (x about 210 um) gives a 614 um
+       worst path and 317 to 379 ps of insertion against 350 ps.
+     - medium
+     - Tap at the die centre, 517 um worst path, 110 ps trunk and 220 ps
+       tree.
+     - insertion and skew report at every corner after the first clock tree
+       run
+   * - R11
+     - The 120 um bound on walker-loop legs does not hold for T3 (about
+       164 um), although timing still closes.
+     - low
+     - Bound of 170 um, capture and address registers at T0's face, nets to
+       T1 to T3 on M6.
+     - placed timing report of the walker loop at the slow corner
+   * - R12
+     - Hold multiplexers for 4,116 table bits, or about four hold buffers on
+       each of 1,698 macro input pins, push the total past 50,000 instances.
+     - low
+     - One clock gate per table entry. Macro clock pins about 40 ps above
+       the register leaves.
+     - cell count by unit at the first synthesis; hold buffer count after the
+       first clock tree run
+   * - R13
+     - A chunk cost bounded from its parts (1,048,320 for the all-literal
+       path plus up to 8,366 for a match) does not fit 20 bits.
+     - low
+     - Chunk costs are 21 bits.
+     - bench run edges (a chunk priced with every table entry at 4095)
+   * - S1
+     - A core reset in mid-page is not seen by the DMA or the coder, since
+       the streams mark only a page's end. The DMA's remaining beats splice
+       into a new page, or the coder closes a cut page with the next page's
+       last beat.
+     - high
+     - A core reset also aborts the page in the DMA and the coder. The DMA
+       restarts at the page's first beat, and the coder discards tokens not
+       closed by ``m_tok_last``.
+     - bench run resets
+   * - S2
+     - A descent that ends at depth 16 needs four trailing node writes
+       (S.right = c, c.right = null, G.left = null and p), where three were
+       provided for.
+     - high
+     - Up to four trailing writes are held with their addresses under the
+       forwarding check and written in cycles with no other access to their
+       bank.
+     - bench run matches (a page with such a descent, compared with the
+       model); the walker's assertions

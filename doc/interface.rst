@@ -1,0 +1,296 @@
+=======================
+Hyrrokkin-LZ interface
+=======================
+
+Hyrrokkin-LZ takes pages on a 256-bit AXI4-Stream port in the west, sends
+tokens on a 64-bit stream port in the east, and is programmed over APB in the
+south. Two clocks drive it: ``clk`` for everything that handles data and
+``pclk`` for the APB slave. This document gives everything that can be seen at
+those ports, in enough detail to verify the block from them. The formats of
+the data (page bytes, tokens, prices) and the rules that produce the tokens
+are in the specification.
+
+
+Ports
+=====
+
+All ports are active high unless the name ends in ``_n`` or is ``presetn``.
+In the ``func`` mode ``scan_mode`` and ``scan_en`` are held low.
+
+================= ===== ===== ============ ============================================
+Name              Dir   Width Clock        Description
+================= ===== ===== ============ ============================================
+``clk``           in    1     core_clk     core clock, 900 MHz
+``rst_n``         in    1     async        core reset, active low
+``s_axis_tdata``  in    256   core_clk     page bytes, byte k at [8k+7:8k]
+``s_axis_tkeep``  in    32    core_clk     byte enables, see the rules below
+``s_axis_tlast``  in    1     core_clk     last beat of a page
+``s_axis_tvalid`` in    1     core_clk     beat valid
+``s_axis_tready`` out   1     core_clk     beat accepted when high with
+                                           ``tvalid``
+``m_tok_data``    out   64    core_clk     token 0 in [31:0], token 1 in [63:32]
+``m_tok_keep``    out   2     core_clk     valid tokens of the beat
+``m_tok_last``    out   1     core_clk     beat holds the page's final token
+``m_tok_valid``   out   1     core_clk     beat valid
+``m_tok_ready``   in    1     core_clk     beat accepted when high with ``valid``
+``pclk``          in    1     apb_clk      APB clock, 250 MHz, asynchronous to
+                                           ``clk``
+``presetn``       in    1     async        APB reset, active low
+``apb_psel``      in    1     apb_clk      slave select
+``apb_penable``   in    1     apb_clk      access phase
+``apb_pwrite``    in    1     apb_clk      write when high
+``apb_paddr``     in    12    apb_clk      byte address, [1:0] ignored
+``apb_pwdata``    in    32    apb_clk      write data
+``apb_prdata``    out   32    apb_clk      read data
+``apb_pready``    out   1     apb_clk      access ends
+``apb_pslverr``   out   1     apb_clk      access failed, valid with ``pready``
+``scan_mode``     in    1     static       test mode: resets released, gates open
+``scan_en``       in    1     scan_clk     shift enable, test enable of every
+                                           clock gate
+``scan_in``       in    8     scan_clk     chain inputs
+``scan_out``      out   8     scan_clk     chain outputs
+================= ===== ===== ============ ============================================
+
+
+Page input
+==========
+
+The page input follows AXI4-Stream. A beat is transferred in a cycle in which
+``s_axis_tvalid`` and ``s_axis_tready`` are both high, and the source must
+hold a beat stable until it is transferred. Beat b of a page carries page bytes
+32b to 32b+31, and a page ends with the beat that has ``s_axis_tlast`` set. A
+page holds at most 256 beats.
+
+============================= ==================== ========== ===============
+Beat                          ``tkeep``            Bytes      Error
+============================= ==================== ========== ===============
+not last                      0xFFFF_FFFF          32         none
+not last                      anything else        32         KEEP
+last                          2\ :sup:`k` - 1,     k          none
+                              k = 1 to 32
+last, first beat of the page  0                    0 (empty   none
+                                                   page)
+last, after earlier beats     0                    0          none
+last                          anything else        leading    KEEP
+                                                   ones
+============================= ==================== ========== ===============
+
+"Leading ones" is the number of contiguous ones from bit 0, so 0x0000_00F7
+counts three bytes. The data bytes are taken as presented, whatever their
+``tkeep`` bit.
+
+``s_axis_tready`` is high while the block can take beats of the current page.
+After a page's last beat it stays low until the walker has finished the last
+position of that page, and then rises for the next page. The search of a page starts only after its last
+beat, so a page cannot be searched in part. ``s_axis_tready`` is low while the
+core is in reset and until its reset synchronizer releases it.
+
+A page that has not ended after 256 beats is cut at 8,192 bytes, which are
+compressed as the page. Every further beat up to and including the one with
+``tlast`` is accepted with ``tready`` high and discarded, and OVERSIZE is set.
+The ``tkeep`` check applies to the discarded beats as to any other beat.
+
+
+Token output
+============
+
+The token port follows AXI4-Stream with ``m_tok_valid`` and ``m_tok_ready``.
+Once ``m_tok_valid`` is high, it stays high with ``m_tok_data``,
+``m_tok_keep`` and ``m_tok_last`` stable until the beat is accepted.
+
+================ =============================================================
+``m_tok_keep``   Meaning
+================ =============================================================
+2'b11            two tokens, token 0 first in the stream
+2'b01            one token in [31:0], only on a page's last beat
+2'b00            no token, only on the single beat of an empty page
+================ =============================================================
+
+Unused token slots are zero. ``m_tok_last`` is set on the beat that holds a
+page's final token, or on an empty page's beat, so every page, even an empty
+one, ends with exactly one beat that has ``m_tok_last`` set. The tokens of two
+pages never share a beat. An oversize page's tokens end with ``m_tok_last``
+like any other page's. ``m_tok_valid`` is low while the core is in reset and
+until its reset synchronizer releases it. ``m_tok_data``, ``m_tok_keep`` and
+``m_tok_last`` carry meaning only while ``m_tok_valid`` is high, but no output
+is unknown after reset.
+
+
+Registers
+=========
+
+The APB slave uses APB3 transfers (``pready`` and ``pslverr``, no ``pprot``
+or ``pstrb``). Every register is 32 bits wide, and the address is a byte
+address of which bits [1:0] are ignored. Every access crosses into the core
+domain through the four-phase bridge, so an access phase lasts several
+``pclk`` cycles and its length is not fixed. A testbench must wait for
+``apb_pready``.
+
+=============== ========== ====== ============== =========================================
+Address         Name       Access Reset          Content
+=============== ========== ====== ============== =========================================
+0x000           ID         RO     0x4C5A_0001    block identifier
+0x004           PARAM      RO     PRICE_LANES    [3:0] number of price lanes, other
+                                                 bits 0
+0x008           STATUS     RO     0              [0] busy: a page is loaded, searched,
+                                                 priced or traced
+0x00C           ERROR      RW1C   0              [0] OVERSIZE, [1] KEEP, sticky, other
+                                                 bits 0
+0x010           PAGES      RO     0              pages whose last token beat was
+                                                 accepted, 32-bit, wraps
+0x400 + 4i      PRICE[i]   RW     default        [11:0] price, other bits read 0 and are
+                                                 ignored on write
+=============== ========== ====== ============== =========================================
+
+PRICE[i] for i = 0 to 255 is LIT[i], for i = 256 to 316 is LEN[i - 256] and
+for i = 317 to 342 is SLOT[i - 317], so the table ends at 0x958. The reset
+defaults are 128 for LIT, 48 + 2k for LEN[k] and 96 for SLOT. Writing 1 to an
+ERROR bit clears it, and writing 0 leaves it.
+
+An access to any other address, or a write to ID, PARAM, STATUS or PAGES,
+ends with ``apb_pslverr`` high and has no effect, and a read returns 0.
+
+A write to PRICE[i] is applied only between chunks. The price engine starts
+no chunk while a write waits, and a write waits while a chunk is priced, so
+every chunk is priced with one set of tables. ``apb_pready`` stays low until
+the write is applied, which takes at most one chunk's pricing time
+(256 x ceil(9 / PRICE_LANES) core cycles, 768 at four lanes) plus the bridge.
+A read of PRICE[i] is served at once.
+
+
+Requests that meet
+==================
+
+The table lists every place where two requests can meet on one register or
+resource, and the outcome. "Order free" means both outcomes are correct and a
+testbench must accept either.
+
+================================== ===============================================
+Case                               Outcome
+================================== ===============================================
+PRICE write while a chunk is       The write waits and is applied between that
+priced                             chunk and the next. No chunk starts while it
+                                   waits.
+PRICE write while no chunk is      Applied at once.
+priced
+PRICE read during traffic          Served at once with the entry as held. The
+                                   chunk being priced is not disturbed.
+ERROR bit set by the page input    Set wins, and the bit reads 1 afterwards.
+and cleared by a write in the
+same cycle
+ERROR: one bit set, the other      Both take effect.
+cleared in the same cycle
+PAGES or STATUS read while it      Order free. The read returns the value held in
+changes                            the core cycle that serves it, never a torn
+                                   value.
+APB access while the core is in    Ends in its first access cycle with
+reset                              ``apb_pready`` and ``apb_pslverr`` high, read
+                                   data 0, no effect.
+Core reset asserted during an APB  Ends at once with ``apb_pslverr`` high and no
+access                             effect. A PRICE write that reached the table
+                                   is undone, since the reset restores the
+                                   defaults.
+APB reset during an access         The access ends. A write in flight may or may
+                                   not have taken effect (order free).
+Beats of the next page while       Not accepted: ``s_axis_tready`` stays low until
+the walker is still on this page   the walker has finished.
+Next page's tokens while this      Never in the same beat. The next page's
+page's last beat waits             tokens follow the beat with ``m_tok_last``.
+================================== ===============================================
+
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+asserted asynchronously and released through a two-flop reset synchronizer in
+their own domain. The core's reset state also reaches the ``pclk`` domain
+through a third synchronizer, clocked by ``pclk`` and cleared by ``rst_n``.
+While ``scan_mode`` is high the synchronizers are held released and neither
+reset has an effect.
+
+A core reset alone drops the page in progress and its unsent tokens, returns
+the price tables to their defaults, and clears ERROR, PAGES, the head table's
+word-valid flops and all control state. ``s_axis_tready`` and ``m_tok_valid``
+are low in reset and until the core's synchronizer releases it. After release
+the next beat accepted is byte 0 of a new page. The core is released two
+``clk`` edges after ``rst_n`` rises, and the APB side sees it released two
+``pclk`` edges after, so no access reaches a core that is still in reset.
+
+An APB reset alone ends the access in progress. ``apb_pready``,
+``apb_pslverr`` and ``apb_prdata`` are low in reset. The core keeps running,
+and the tables, ERROR and PAGES keep their values. A write in flight may or may
+not have taken effect.
+
+Minimum length
+--------------
+
+Either reset must be held low for at least 16 ns, four ``pclk`` periods. The
+longest chain that a reset must clear is the four-phase handshake, whose two
+halves sit in different domains. We count the edges that must pass while the
+reset is low and give no credit for the two edges that each synchronizer adds
+at release, which is margin.
+
+For ``rst_n``:
+
+============================================================ ===============
+Term                                                         Time
+============================================================ ===============
+first ``pclk`` edge after assertion, at which the ``pclk``   1 pclk, 4.0 ns
+half drops its request
+dropped request through the core's two-flop request          2 clk, 2.2 ns
+synchronizer
+core acknowledge, cleared at the first ``clk`` edge, through 2 pclk, 8.0 ns
+the ``pclk`` half's two-flop acknowledge synchronizer
+total                                                        14.2 ns
+============================================================ ===============
+
+For ``presetn``:
+
+============================================================ ===============
+Term                                                         Time
+============================================================ ===============
+first ``pclk`` edge after assertion, at which the ``pclk``   1 pclk, 4.0 ns
+half drops its request
+dropped request through the core's request synchronizer,     3 clk, 3.3 ns
+then the core half lowers its acknowledge
+lowered acknowledge through the ``pclk`` half's              2 pclk, 8.0 ns
+acknowledge synchronizer
+total                                                        15.3 ns
+============================================================ ===============
+
+The core's clock gates need their latch to open with the enable that reset
+forces on, then two edges, about 2.8 ns in all, which fits inside the first
+chain. Both totals are under 16 ns.
+
+Core reset and the page stream
+------------------------------
+
+The stream ports mark only the end of a page, so a core reset in mid-page
+cannot be seen in the data. If the DMA went on with the rest of a page, the
+block would take it as the start of a new page (a splice), and if the coder
+kept the tokens it already had, it would close them with the next page's
+``m_tok_last`` (a truncated page). The integration rule is therefore that a
+core reset also aborts the page in the DMA and in the entropy coder. The DMA restarts that page at its first beat, and the coder discards
+every token not closed by ``m_tok_last``.
+
+
+Errors
+======
+
+================ ====================================== ==========================
+Condition        Action                                 Reported
+================ ====================================== ==========================
+page over 8 KB   first 8,192 bytes compressed, further  ERROR[0] OVERSIZE
+                 beats discarded up to ``tlast``
+illegal          byte count as in the page input table  ERROR[1] KEEP
+``tkeep``
+empty page       one token beat, keep 2'b00, last set   none, PAGES counts it
+bad APB address  no effect, read data 0                 ``apb_pslverr``
+or write to RO
+APB access in    no effect, read data 0                 ``apb_pslverr``
+core reset
+================ ====================================== ==========================
+
+Both error bits are sticky until written with 1 or cleared by a core reset.
+Pages with errors are compressed and counted like any other.

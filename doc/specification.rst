@@ -1,0 +1,845 @@
+==========================
+Hyrrokkin-LZ specification
+==========================
+
+Hyrrokkin-LZ finds LZ matches in pages of up to 8 KB and chooses an optimal
+parse for them. It is one engine of a 64-engine archival compression
+controller, where it feeds an entropy coder, and every page is compressed on
+its own so that it can be read back alone. The block is closed flat as one
+level, ``hyrrokkin_lz``, in ASAP7 with the metal stack cut at M7, at 900 MHz.
+It holds about 50,000 instances and 13 SRAM macros.
+
+A page arrives as 32-byte beats and is written into a history buffer. Each
+position is then hashed on its first four bytes, and the hash picks a root in
+the head table. The tree walker descends a binary search tree of earlier
+positions, compares 32 bytes per step, reports every match longer than the
+best so far, and relinks the tree so that the current position becomes the
+new root. Up to four matches per position are kept in 256-position chunks. A
+price engine runs backward over each chunk and chooses the cheapest token at
+every position, and the trace walks those choices forward and sends 32-bit
+tokens to the coder, two per beat.
+
+This document fixes every rule that the reference model and the testbench
+need. The ports, the registers and what happens when requests collide are
+specified in the interface specification.
+
+
+Data flow and units
+===================
+
+Data moves west to east across the die, and the units are placed in that
+order. A page is loaded, then searched one position at a time. While one
+chunk is searched, the previous chunk is priced and the one before it is
+traced, because match lists and choices are both double-buffered.
+
+=============== ============================================ ==================================
+Unit            Module                                       Job
+=============== ============================================ ==================================
+page input      ``lz_page_in``                               load beats, length, ``tkeep``
+history         ``lz_history``                               four banks, window, rotator
+hash and head   ``lz_hash_head``                             hash, root, word-valid flops
+tree walker     ``lz_tree_walker``                           descent, reports, relinking
+match collector ``lz_match_collect``                         kept reports, match lists, chunks
+price engine    ``lz_price_engine``, ``lz_price_lane``       backward pass, choices
+price tables    ``lz_price_tables``                          343 prices, one gate per entry
+trace           ``lz_trace``                                 forward walk, token beats
+register port   ``lz_apb_regs``, ``lz_apb_bridge``           APB slave, bridge, status
+wrappers        ``lz_sram_sp``, ``lz_clock_gate``,           every SRAM, clock gate and
+                ``lz_sync``, ``lz_reset_sync``               synchronizer
+=============== ============================================ ==================================
+
+Backpressure runs upstream in the same order. A low ``m_tok_ready`` stops the
+trace. The price engine then stops at the next chunk boundary once both
+choice buffers are full, the walker stops once both match-list buffers are
+full, and ``s_axis_tready`` stays low until the walker has finished the last
+position of the page it holds. Only the walker reads the history. The literal
+byte of each position travels in its match-list word and its choice word, so
+the next page can be loaded while the last chunks of a page are still priced
+and traced.
+
+``PRICE_LANES`` is set in ``lz_pkg`` and may be 2 to 8. We plan 4, and the
+first synthesis fixes it at the value that comes nearest 50,000 instances.
+
+
+Page input
+==========
+
+A beat carries 32 bytes, byte k at ``s_axis_tdata[8k+7:8k]``, and beat b of a
+page holds page bytes 32b to 32b+31. Byte 0 of any field is always its
+lowest-numbered bit range. A page holds at most 256 beats (8,192 bytes), and
+its length is called L below.
+
+Every beat without ``s_axis_tlast`` counts as 32 bytes. A beat with
+``s_axis_tlast`` counts as many bytes as there are contiguous ones in
+``s_axis_tkeep`` starting at bit 0. The legal patterns are all ones on every
+beat but the last, and on the last beat a run of ones from bit 0
+(2\ :sup:`k` - 1, k = 1 to 32) or all zeros. A last beat with ``tkeep`` zero
+makes an empty page (L = 0) when it is the first beat, and otherwise ends the
+page without adding bytes. Every other pattern sets the sticky error bit KEEP,
+and the byte count above still applies. For example, a last beat with
+``tkeep`` = 0x0000_000B counts two bytes and sets KEEP.
+
+A page that has not ended after 256 beats is oversize. The block keeps the
+first 8,192 bytes as the page (L = 8,192), accepts and discards every further
+beat up to and including the one with ``tlast``, and sets the sticky error bit
+OVERSIZE. Tokens for the 8,192 bytes are sent as usual, ending with
+``m_tok_last``.
+
+The search of a page starts only once its last beat has been accepted, so L
+is known before the first position is searched. The error bits, the ready
+rules and the reset behaviour of the port are given in the interface
+specification.
+
+
+Hash and head table
+===================
+
+A position p (0 to L-1) is searched only if p+4 <= L and p lies outside every
+taken match. Positions with p+4 > L are literal-only. A position that is not
+searched is never inserted and never touches the head table.
+
+With b0 to b3 the bytes at p to p+3, the 10-bit hash is::
+
+   h = {2'b00, b0} ^ {b1, 2'b00} ^ {1'b0, b2, 1'b0} ^ rotl10({2'b00, b3}, 5)
+   rotl10(x, 5) = {x[4:0], x[9:5]}
+
+For the string "abcd" this gives 0x061 ^ 0x188 ^ 0x0C6 ^ 0x083 = 0x1AC, which
+is word 107, slot 0.
+
+The head table is a 256x64 macro. Word index h[9:2] selects a word and h[1:0]
+one of its four 16-bit slots, slot k at bits [16k+15:16k], each holding
+{valid, 2'b00, pos[12:0]}. Each word has a valid flop. All 256 flops are
+cleared in one cycle when the search of a page starts, and by reset. A word
+whose flop is clear reads as four empty roots (all zeros), whatever the macro
+holds.
+
+For every searched position the word is read and then written back with
+{1, 2'b00, p} in slot h[1:0], the other three slots as read (empty if the flop
+was clear), and the flop is set. The root of p's descent is slot h[1:0] of the
+word as read, before the write. An empty slot means there is no candidate, so
+the descent ends at once on a null link. The word read for a position must
+include the writes of every earlier position of the page.
+
+Clearing the flops in one cycle matters for short pages. A 4-byte page loaded
+after a full one would otherwise find the old page's roots and follow its
+nodes, and a 256-cycle clear would outlast the load of such a page.
+
+
+Tree nodes
+==========
+
+The tree is held in four 2048x39 banks. The node of position q sits in bank
+q[1:0] at address q[12:2].
+
+======= ====================
+Bits    Field
+======= ====================
+[38:26] left link (position)
+[25:13] right link (position)
+[12:2]  zero
+[1]     left valid
+[0]     right valid
+======= ====================
+
+A link whose valid bit is 0 is null, and its 13-bit field is written as zero.
+The left subtree of a node holds strings smaller than the node's own string,
+the right subtree larger ones, compared byte by byte from the node's position.
+Every node word is written whole, so no read-modify-write is ever needed.
+
+
+Descent
+=======
+
+Step schedule
+-------------
+
+One tree step compares 32 bytes and takes four cycles.
+
+===== =================================================================
+Cycle Work
+===== =================================================================
+0     Register the node address of candidate c and the two history row
+      addresses into the macros.
+1     Capture the node word and the two rows (a 4:1 bank select on each
+      row).
+2     Rotate the 64 bytes by c mod 32.
+3     Compare the 32 candidate bytes with the current ones, giving the
+      equal-prefix length and the order at the first difference.
+===== =================================================================
+
+The next cycle 0 selects the next candidate from the left or right link and
+issues it. Each node bank is read once per step, in cycle 0, so node writes go
+in cycles 1 to 3 or in cycles with no step at all. A candidate that is equal
+in all 32 bytes takes a second step on bytes 32 to 63 without a node read. A
+match that reaches 64 bytes is extended 32 bytes per step, also without node
+reads. Bytes at or beyond the page end never compare equal.
+
+Walk and relink rules
+---------------------
+
+The walker is a binary-tree match finder with relinking, in the style of
+LZMA's bt matcher. It keeps two pending links: the one that will receive the
+next smaller candidate, and the one that will receive the next larger
+candidate. Both start on p's own node. "Writing a pending link" below means
+setting that link, valid with a position or null, in the word of the node
+that owns it.
+
+::
+
+   cand       = root of p (may be null)
+   head slot  = p
+   small_link = left link of p
+   large_link = right link of p
+   best = 3, depth = 0, reports = empty
+
+   loop
+     if cand is null
+       write null to small_link and large_link, end (NULL)
+     if depth == 16
+       write null to small_link and large_link, end (DEPTH)
+     depth = depth + 1
+     read the node word of cand, giving left_c and right_c
+     lim = L - p                       (at least 4)
+     len = equal prefix of bytes cand+k and p+k, k = 0 to min(lim, 64) - 1
+
+     if len == lim or len == 64        (equal to the page end, or 64 equal)
+       if len == 64
+         extend len while p+len < L and byte(cand+len) == byte(p+len)
+       if len > best
+         report (len, p - cand), best = len
+       write left_c to small_link, write right_c to large_link
+       taken = (len >= 64)
+       end (EQUAL)
+
+     if len > best
+       report (len, p - cand), best = len
+     if byte(cand+len) < byte(p+len)   (candidate is smaller)
+       write cand to small_link
+       small_link = right link of cand
+       cand = right_c
+     else                              (candidate is larger)
+       write cand to large_link
+       large_link = left link of cand
+       cand = left_c
+
+When a link is written with cand, cand's other link keeps the value read. When
+the loop ends, p's own node word is written with the links that its two
+pending links received. Depth counts node reads, so a descent compares at most
+16 candidates. Because best starts at 3, only lengths of 4 or more are
+reported. When len < lim and len < 64, bytes cand+len and p+len differ and
+both lie inside the page, since cand < p.
+
+The walker holds p's own word in a register until the descent ends, and holds
+the word of each pending node as it was read. Every node reached belongs to
+the current page, because roots come only from words whose valid flop is set
+and links are written only within the page. A stale word is therefore never
+followed, and distances p - cand are 1 to 8,191.
+
+The four ends differ only in what the pending links receive:
+
+* **Null link** (including an empty root). Both pending links get null.
+* **Depth 16.** The sixteenth candidate has been compared and the walk would
+  go on, so both pending links get null. The part of the tree below them is
+  cut off, which keeps each descent bounded.
+* **Taken match** (len >= 64 after extension). The pending smaller link gets
+  the candidate's left link and the pending larger link its right link, so p
+  replaces the candidate and the candidate's subtrees stay in the tree.
+* **Equal to the page end** (len == lim < 64). The links are written as for
+  a taken match, but the match is not taken, and p+1 is searched next as
+  usual.
+
+As an example, take p = 100 with "abcdf", root 50 with "abcde" and its right
+link 30 with "abcdg". Candidate 50 is smaller, so p's left link becomes 50 and
+the pending smaller link moves to 50's right link. Candidate 30 is larger, so
+p's right link becomes 30 and the pending larger link moves to 30's left link,
+which is null. The descent ends there. Node 50 is written with a null right
+link, node 30 keeps its null left link, and p is written once with left 50 and
+right 30. The only report is (4, 50), since 30 gives no longer match.
+
+Trailing writes and forwarding
+------------------------------
+
+While a descent goes on, the link written at one step is written into its
+node's bank in cycles 1 to 3 of the next step. When the descent ends, the
+writes that remain trail behind it. A descent that ends at depth 16 after a
+step toward the smaller side needs four trailing writes: the previous smaller
+owner S gets S.right = c, c gets c.right = null, the larger owner G gets
+G.left = null, and p's own word. Other ends need three or fewer (a null end
+finds c's link already null, so c's word does not change).
+
+Up to four trailing writes are held, with their node addresses, in registers
+that the forwarding check covers. Each is written in a cycle in which its bank
+has no other access, normally the following position's hash and head cycles or
+cycles 1 to 3 of its steps. Every node read, of a root or of a link, compares
+its address with the held writes and takes the held word when one matches, so
+no node is read stale. The node banks and the held registers together must
+always present the newest word of every node. When the next descent relinks a
+node whose write is still held, the newer word replaces the held one. If held
+writes are still waiting when a further descent ends, the walker waits rather
+than drop one. A write that would leave a word unchanged may be skipped.
+
+A run of spaces shows why this matters. Position 501's root is 500, whose
+trailing write has not reached its bank when 501 reads it, and without the
+forwarding check 501 would follow 500's stale links.
+
+Reports and taken matches
+-------------------------
+
+A report is (length, distance) with length 4 or more. Each report of a
+position is longer than every earlier report of that position. The collector
+keeps the last four, which are the four longest, in increasing order of
+length.
+
+A taken match at t with length Lt covers positions t to t+Lt-1. Positions
+t+1 to t+Lt-1 are neither searched nor inserted, and the search goes on at
+t+Lt if t+Lt < L. An extension may run to the page end, so Lt can reach
+L - t (8,191 for an all-zero page, taken at position 1 with distance 1).
+
+
+Chunks
+======
+
+A chunk is a run of positions s to e-1 (n = e - s, 0 to 256) and an end e. The
+end e is the first of these to occur:
+
+* s + 256,
+* L,
+* the first searched position t >= s whose match was taken (e = t).
+
+When s + 256 and a taken match at t coincide, the chunk ends full at s + 256
+without the match, and the match forms the next chunk with n = 0. Each
+position s to e-1 has a match-list word at address i - s. A chunk that ended
+on a taken match at t carries it (taken, Lt, Dt), and the next chunk starts at
+t + Lt. Otherwise the next chunk starts at e. The first chunk of a page starts
+at s = 0, and no chunk ever starts at L.
+
+A chunk is last when e = L and it carries no taken match, or when its taken
+match ends at L (t + Lt = L). An empty page gives one chunk with n = 0, no
+taken match, marked last. Because no chunk opens at the page end, the final
+token of a page always lands in a chunk that is marked last, and an all-zero
+page, whose match runs to the page end, still gets its ``m_tok_last``.
+
+
+Match-list word
+===============
+
+Each match-list word is 128 bits, one per position i of a chunk.
+
+=============== ==================================
+Bits            Field
+=============== ==================================
+[7:0]           literal byte at i
+[10:8]          count c of kept reports, 0 to 4
+[11]            zero
+[12+26j +: 13]  length of report j (j = 0 to 3)
+[25+26j +: 13]  distance of report j
+[127:116]       zero
+=============== ==================================
+
+Report 0 is the oldest kept and shortest, report c-1 the longest. Unused
+reports are zero, and a literal-only position has c = 0.
+
+
+Prices
+======
+
+Tables and defaults
+-------------------
+
+Prices are 12-bit, in units of 1/16 bit. The defaults price every literal at
+8 bits.
+
+===== ======= ============================ ==================
+Table Entries Index                        Reset default
+===== ======= ============================ ==================
+LIT   256     byte value                   128
+LEN   61      length - 4 (lengths 4 to 64) 48 + 2k at index k
+SLOT  26      distance slot                96
+===== ======= ============================ ==================
+
+The registers PRICE[0] to PRICE[342] map onto LIT, LEN and SLOT in that order.
+
+Distance slots
+--------------
+
+For a distance d (1 to 8,191) let v = d - 1. If v < 4 the slot is v and there
+are no extra bits. Otherwise, with k the index of the most significant one of
+v (2 to 12), the slot is 2k + v[k-1] and there are k-1 extra bits. For
+example, d = 5 gives slot 4 with one extra bit, and d = 8,191 gives slot 25
+with 11 extra bits.
+
+Price formula
+-------------
+
+::
+
+   literal price        = LIT[byte]
+   len_price(l)         = LEN[min(l, 64) - 4]
+   dist_price(d)        = SLOT[slot(d)] + 16 * extra(d)
+   match price (l, d)   = len_price(l) + dist_price(d)
+
+Only lengths up to 63 are ever priced, because a match of 64 or more is taken
+at once and never reaches a match list.
+
+Cost width
+----------
+
+Chunk costs and every sum are 21-bit unsigned (``COST_BITS`` in ``lz_pkg``).
+We bound a sum by its largest parts. One match costs at most
+4,095 + 4,095 + 16 x 11 = 8,366. The literal candidate always exists, so no
+cost exceeds the all-literal cost of a full chunk, 256 x 4,095 = 1,048,320.
+A sum is therefore below 1,048,320 + 8,366 = 1,056,686. This is above
+2\ :sup:`20` = 1,048,576 and far below 2\ :sup:`21` = 2,097,152, so 21 bits
+hold every sum a lane can form and no adder needs to saturate. A tighter
+argument (a match covers at least four positions, so a kept sum never exceeds
+1,048,320) would allow 20 bits with only 256 to spare, and we do not rely on
+it.
+
+
+Backward pass
+=============
+
+The price engine takes one chunk (n positions, end e) and works with the
+index r = i - s. It starts with cost[n] = 0 and goes from r = n-1 down to 0.
+At each r it prices up to nine candidates:
+
+* candidate 0, the literal: length 1, price LIT[byte] + cost[r+1];
+* for each kept report j < c, with length len_j and distance d_j:
+
+  * candidate 2j+1 at length l = 4 for j = 0, and len_(j-1) + 1 otherwise;
+  * candidate 2j+2 at length l = len_j.
+
+For a match candidate, l' = min(l, n - r). A candidate with l' < 4 is
+dropped, and otherwise its price is len_price(l') + dist_price(d_j) +
+cost[r + l']. The engine picks the lowest price, and on equal prices the
+candidate with the higher number wins. cost[r] is the chosen price and
+choice[r] the token of the chosen candidate, a literal or a match (l', d_j).
+
+Candidate 2j+1 for j > 0 is never longer than len_j and may equal it. The
+numbering is fixed whatever ``PRICE_LANES`` is, so the result never depends on
+the lane count. Each lane prices one candidate a cycle, so a position takes
+ceil(9 / ``PRICE_LANES``) cycles, three at four lanes, or 768 cycles for a
+full chunk. Since l' < 64, the engine needs the 63 costs after r, held in a
+window of 64.
+
+
+Tokens and trace
+================
+
+A token and a choice word are both 32 bits.
+
+======= ======= =================================
+Kind    Bits    Field
+======= ======= =================================
+literal [31]    0
+\       [30:8]  zero
+\       [7:0]   byte
+match   [31]    1
+\       [30:18] length - 1 (lengths 4 to 8,192)
+\       [17:13] zero
+\       [12:0]  distance (1 to 8,191)
+======= ======= =================================
+
+The trace takes chunks in order. For each it starts at r = 0, and while
+r < n it sends choice[r] and advances r by 1 for a literal or by the length
+for a match. If the chunk carries a taken match, the token (Lt, Dt) follows.
+
+Tokens are packed two per beat, the first in ``m_tok_data[31:0]`` and the
+second in ``m_tok_data[63:32]``. Packing continues across the chunks of a
+page, but a page's tokens never share a beat with the next page's.
+``m_tok_keep`` is 2'b11 for two tokens, 2'b01 for one token (only on a page's
+last beat) and 2'b00 only on the single beat of an empty page. Unused token
+slots are zero. ``m_tok_last`` is set on the beat that holds the page's final
+token, or on the empty page's beat. A page of three bytes, for example, gives
+two beats: two literals with keep 2'b11, then one literal with keep 2'b01 and
+last set.
+
+
+Memories
+========
+
+============ ================ ===== ============== ===================================
+Memory       Macro            Count Size (um)      Access
+============ ================ ===== ============== ===================================
+page history fakeram7_64x256  4     33.25 x 46.80  one row written per beat, two banks
+                                                   read in cycle 0 of a step
+tree nodes   fakeram7_2048x39 4     20.33 x 166.60 one bank read in cycle 0, writes in
+                                                   free cycles of the bank
+head table   fakeram_256x64   1     16.72 x 42.00  one read and one write per searched
+                                                   position
+match lists  fakeram_256x128  2     16.72 x 84.00  collector writes one, price engine
+                                                   reads the other
+choices      fakeram7_256x32  2     8.36 x 42.00   price engine writes one, trace reads
+                                                   the other
+============ ================ ===== ============== ===================================
+
+The 13 macros take 23,986 um\ :sup:`2`. Every macro is single-port with no
+write mask, its pins on one edge on M4 (west in orientation N), and its read data
+is valid only in the cycle after a read. The Liberty views are typical only
+(218 ps clock to output, 50 ps setup and hold), so paths through a macro take a
+10% derate, and every timing figure that rests on them is an estimate.
+
+No word is read before it has been written in the same page, and a head word
+counts as written only once its valid flop is set. The outputs therefore never
+depend on earlier pages or on the contents at power-up.
+
+
+Clocking
+========
+
+============ ================== ======== ===== ====================================
+Clock        Port               Period   Mode  Use
+============ ================== ======== ===== ====================================
+``core_clk`` ``clk``            1.111 ns func  everything but the APB slave
+``apb_clk``  ``pclk``           4.0 ns   func  APB slave, asynchronous to
+                                               ``core_clk``
+``scan_clk`` ``clk``, ``pclk``  10.0 ns  shift scan shift, one clock on both ports
+============ ================== ======== ===== ====================================
+
+Setup uncertainty is 30 ps on ``core_clk`` and 120 ps on ``apb_clk``, and hold
+uncertainty 8 ps. Setup is closed at SS, 0.63 V, 100 C with OCV, and hold at
+SS and FF.
+
+Core clock tree
+---------------
+
+``clk`` enters at the northwest corner, where the chip's spine taps the engine
+row. A trunk of placed buffers on M7 and M6, with double width and spacing,
+runs from the pin to a tap at the centre of the die, and the tree builder
+works below the tap with a skew bound. We put the tap at the die centre rather
+than at the register centroid, which the price tables pull east to about
+x = 210 um. The tap is about 258 um from the pin and about as far from the
+farthest register, so the longest clock path is about 517 um. A tap at the centroid
+would make it about 614 um and cost 317 to 379 ps of insertion delay.
+
+================================= ====== =======================================
+Budget                            Value  Note
+================================= ====== =======================================
+insertion delay, pin to any leaf  350 ps at every corner, to match the
+                                         neighbouring engines
+trunk, pin to tap                 110 ps about 260 um of placed buffers
+tree, tap to leaves               220 ps built by the tree builder
+margin                            20 ps
+skew                              80 ps  at every corner
+================================= ====== =======================================
+
+Insertion and skew are measured by our own script at every corner, since the
+trunk is not part of what the tree builder sees.
+
+The SRAM clock pins hang on the register tree about 40 ps above its leaves.
+A macro needs 55 ps of hold after its clock (50 ps plus the 10% derate). With
+its clock 40 ps early, the register that drives a macro input adds its own
+clock-to-output and wire delay to those 40 ps, which meets the hold without
+delay buffers on the 1,698 macro input pins. The cost is 40 ps of setup on the
+paths into the macros, which start at registers and have room in the
+four-cycle step. The paths out of the macros gain the same 40 ps.
+
+Clock gates and crossings
+-------------------------
+
+Every clock gate is an ``lz_clock_gate`` (an ICG cell). The price engine, the
+trace and each of the 343 table entries have one, and the price tables load an
+entry through its gate instead of a hold multiplexer per bit. The test enable
+of every gate is ``scan_en | scan_mode``. Every gate's enable is also forced
+on while its domain is in reset, so flops with a synchronous reset behind a
+stalled gate still see edges and reset. Without it, a trace gated off with
+``m_tok_valid`` high would keep it high through a core reset.
+
+``apb_clk`` has its own small tree from the south edge. The only crossings are
+the APB bridge and the resets. The bridge passes request and acknowledge
+through two-flop ``lz_sync`` synchronizers, with address, write data and read
+data held stable in registers that have no reset. The core reset reaches the
+``pclk`` domain through ``u_core_rst_pclk_sync``. Every path that crosses
+between the domains is bounded to one core period (1.111 ns).
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low, asserted asynchronously and released
+by a two-flop ``lz_reset_sync`` in their own domain (``u_core_rst_sync``,
+``u_apb_rst_sync``). Those synchronizers hold the only asynchronous flops, and
+every other flop uses a synchronous reset from them, because no ASAP7 scan flop
+has an asynchronous reset. ``scan_mode`` holds the synchronizer outputs
+released. What each reset does on its own, and its minimum length of 16 ns,
+are given in the interface specification.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The die is a rectangle 1.6 times as wide as it is high. Utilization counts
+standard cells and macros over the core area, as the placer does, and starts
+at 48%. With W the core width and A the cell area,
+
+   W x W / 1.6 = (A + 23,986 um\ :sup:`2`) / 0.48.
+
+For the planned 6,000 to 7,000 um\ :sup:`2` of cells this gives a core of
+316 to 321 um by 198 to 201 um. The first synthesis fixes A, and the outline
+is frozen with the RTL. At W = 317 um the core is 317 x 198.1 um
+(62,806 um\ :sup:`2`), which leaves 6,161 um\ :sup:`2` for cells.
+
+Columns
+-------
+
+The columns follow the data flow from west to east. Each macro column is the
+macro's width plus a 2 um halo on each side, and the logic columns share what
+is left of the frozen core width. At 317 um:
+
+========== ====== =========================================================
+x (um)     Width  Content
+========== ====== =========================================================
+0 to 6     6      west pins, input register
+6 to 43    37.25  history column A, two banks stacked, FN (pins east)
+43 to 61   18     history channel: write bus, bank select, rotator, compare,
+                  hash
+61 to 99   37.25  history column B, two banks stacked, N (pins west), head
+                  table north of them
+99 to 115  16     walker channel: node capture and address registers at the
+                  face of T0, pending links, depth and match control
+115 to 218 103.3  tree banks T0 to T3, N (pins west), 6 um between banks
+218 to 226 8      match collector
+226 to 247 20.7   match lists, stacked, FN (pins east)
+247 to 289 42     price lanes, cost window and tables, APB bridge at the
+                  south edge
+289 to 301 12.4   choices, stacked, N
+301 to 317 16     trace, token output register, east pins
+========== ====== =========================================================
+
+The reasons come from the data flow. Page beats land on the west edge, where
+the 600 ps input budget leaves only a short path to the input register. The
+two history columns face each other across one channel, so the 1,024 read
+wires of a step stay inside that channel, next to the rotator and the
+comparator. The head table sits north of column B, with its pins near the
+hash. The walker channel lies between the history and the tree banks, whose
+pins all face west toward it. The match lists turn their pins east, toward the
+price engine, because their read data must go straight into the engine's first
+register, while the collector's write bus starts at registers and can cross
+the macro. The price tables and the APB bridge share the column
+nearest the south edge pins, and the trace sits at the east pins, where the
+450 ps output budget applies.
+
+Each leg of the walker loop is registered: macro to capture register, rotator,
+compare, next address. The longest leg runs from the walker channel to the
+pin edge of T3 and along it, about 170 um. The nets to T1, T2 and T3 run
+unbuffered on M6 over the nearer banks. We estimate that leg at about 390 ps,
+well inside the cycle. Macros keep their 2 um halo and sit flush with the core
+edges where they meet them. A channel narrower than 6 um gets a
+placement blockage.
+
+Pins
+----
+
+``clk`` and ``rst_n`` are on the north edge within 10 um of the northwest
+corner. The page input is on the west edge, the token port on the east edge,
+and the APB and scan ports on the south edge.
+
+
+Power grid
+==========
+
+Rails run on M1 and M2, and straps on M5 (vertical), M6 (horizontal) and M7
+(vertical). M5 straps cross every macro's M4 supply pins. The grid may take at
+most 30% of M7 tracks and 15% of M6 tracks, and our own script reports the
+share of every layer. Each rail is fed at points on its M7 straps on a 50 um
+lattice, the VDD and VSS lattices offset by 25 um in x and y. These points
+stand in for bumps, and they are also the sources of the static IR analysis.
+Static drop is at most 3% per rail, with 1.2 mW for each 2048x39 or 64x256
+macro and 0.6 mW for each smaller one (12.6 mW for the macros in all) and the
+cells' power from the sustained workload.
+
+
+Metal stack
+===========
+
+A set-up script writes a seven-layer platform into the build folder from the
+installed kit at build time. It removes M8, M9, V7 and V8 and their vias from
+the technology LEF, the RC set and the layer map, and changes nothing else, so
+the kit's cell and macro LEFs and its DRC and LVS decks are used unchanged.
+Signals route on M2 to M7. Our own scripts check that the routed GDS has no
+shape on a removed layer and report the grid's share of tracks.
+
+
+Test
+====
+
+The design has eight scan chains with lengths within 10%. Flops are swapped to
+scan flops after the floorplan and stitched by location after the first global
+placement. In the ``shift`` mode one ``scan_clk`` drives both clock ports, and
+the ``pclk`` flops end one chain behind a lockup latch. No chain ends on a
+synchronizer's first stage, and the reset synchronizer flops stay out of the
+chains. The scan ports are in the RTL, with ``scan_out`` tied low until
+stitching.
+
+
+Size
+====
+
+======================================================= ================
+Unit                                                    Cells (estimate)
+======================================================= ================
+page input, history, hash and head                      6,000
+tree walker                                             3,500
+match collector                                         1,200
+price tables, literal read and 343 entry clock gates    8,000
+price lanes, 4 x 3,000                                  12,000
+cost window, minimum tree, price control                3,000
+trace and token output                                  2,000
+APB slave and bridge                                    1,500
+synthesized total                                       about 37,000
+======================================================= ================
+
+Scan, clock tree and repair add about 25%, which gives about 47,000 instances
+against the planned 50,000. The margin holds only with one clock gate per
+table entry (a hold multiplexer per bit would add about 4,100 cells) and with
+no hold buffers on the macro inputs (about four per pin on 1,698 pins
+otherwise). The first synthesis counts cells by unit.
+
+
+Throughput
+==========
+
+Budget
+------
+
+The target is 36 cycles per position or fewer on the sustained workload, about
+25 MB/s at 900 MHz. A searched position costs about three cycles outside its
+steps (the hash and the head read and write, which also carry trailing node
+writes) plus four cycles per tree step. Each page adds 256 load cycles, since
+the next page loads only after the walker has finished. The last chunk of the
+run adds about 900 cycles of pricing and trace after the search ends, or 225
+per page. That leaves
+
+   (36 x 8,192 - 256 - 225) / 8,192 = 35.9 cycles per position
+
+and (35.9 - 3) / 4 = 8.2 steps per searched position on average. With 1,024
+roots an 8 KB page gives about eight positions per tree on random data, so
+most descents are short, and repetitive data ends early on taken matches and
+skips the positions they cover.
+
+Pricing does not limit the rate over a page. A full chunk takes 768 cycles at four lanes
+(1,280 at two) against about 9,000 cycles for its search, and the trace needs
+at most 128 beats per chunk.
+
+Sustained workload
+------------------
+
+The workload is four 8,192-byte pages in this order: text-like, record-like,
+repetitive and incompressible. ``s_axis_tvalid`` and ``m_tok_ready`` are held
+high throughout. An archive holds documents and logs (text-like), database and
+table pages (record-like), images of sparse or duplicated data (repetitive)
+and data that is already compressed or encrypted (incompressible), and we
+weight them equally.
+
+The figure is
+
+   cycles_per_position = (cycles from the first beat accepted to the last
+   page's last token beat accepted) / 32,768.
+
+The workload run of the testbench prints ``FIGURE cycles_per_position N``,
+which sign-off reads as ``bench_cycles_per_position``.
+
+The pages come from the xorshift32 generator::
+
+   s ^= s << 13; s ^= s >> 17; s ^= s << 5; value = s
+
+Each page type has its own seed. Below, r is the next value, and r % n uses
+the unsigned value.
+
+* **Text-like** (seed 32'h1). First a vocabulary of 128 words, word w of
+  2 + (r % 8) letters, each letter 'a' + (r % 26). Then words are emitted
+  until 8,192 bytes are filled, the last word being cut. A word's index is
+  ((r % 128) x (r % 128)) / 128, from two draws, which skews it toward low
+  indices as in natural text. Each word is followed by a space, except that
+  after every (8 + r % 8)-th word ``". "`` or ``",\n"`` (chosen by r % 2) is
+  emitted instead.
+* **Record-like** (seed 32'h2). 128 records of 64 bytes. Bytes 0 to 3 hold the
+  record number (little-endian). Bytes 4 to 11 hold a time stamp, a
+  little-endian 64-bit value that starts at 1,700,000,000 and grows by
+  1 + r % 64 per record. Bytes 12 to 27 hold one of 16 names (name r % 16),
+  fixed at the start as 16 strings of 6 + r % 10 letters padded with spaces
+  to 16 bytes. Byte 28 is the status letter "ABCD"[r % 4], bytes 29 to 31 are
+  zero, bytes 32 to 47 hold the amount r % 1,000,000 as 16 ASCII decimal
+  digits with leading zeros, and bytes 48 to 63 are spaces.
+* **Repetitive** (seed 32'h3). A 40-byte pattern of random bytes is repeated
+  over the page. Then each byte, in byte order, is replaced by r % 256 if
+  r % 512 == 0 (two draws per byte). Bytes 7,168 to 8,191 are zero.
+* **Incompressible** (seed 32'h4). Each byte is r % 256.
+
+
+Micro-architecture
+==================
+
+Each paragraph below states what is fixed for the unit so far. Its pipeline as
+built, with stages and stalls, is added from the unit's RTL.
+
+Page input
+----------
+
+``lz_page_in`` registers each beat at the west edge and writes it as one
+history row, counts L, and raises one-cycle pulses for KEEP and OVERSIZE to
+the bridge. *Pipeline as built: not yet recorded.*
+
+History
+-------
+
+``lz_history`` holds row r in bank r mod 4. A step reads two consecutive rows
+from two banks in cycle 0, selects them in cycle 1 and rotates them by
+c mod 32 in cycle 2. The unit keeps a 96-byte window of the current position.
+*Pipeline as built: not yet recorded.*
+
+Hash and head
+-------------
+
+``lz_hash_head`` computes h, reads the head word, forwards the root to the
+walker and writes p back. It owns the 256 word-valid flops. *Pipeline as
+built: not yet recorded.*
+
+Tree walker
+-----------
+
+``lz_tree_walker`` runs the four-cycle step, holds p's word, the two pending
+nodes and up to four trailing writes with the forwarding check, and counts
+depth. It asserts that no node bank sees two requests in one cycle.
+*Pipeline as built: not yet recorded.*
+
+Match collector
+---------------
+
+``lz_match_collect`` keeps the last four reports, writes one match-list word
+per position into ``u_list0`` or ``u_list1``, closes chunks and offers the
+oldest full chunk to the price engine with its descriptor (count, taken
+match, last). *Pipeline as built: not yet recorded.*
+
+Price engine and lanes
+----------------------
+
+``lz_price_engine`` runs the backward pass with ``PRICE_LANES`` copies of
+``lz_price_lane``, a 64-entry cost window and a minimum tree that applies the
+tie-break. It writes choices into ``u_choice0`` or ``u_choice1`` and sits
+behind a clock gate. *Pipeline as built: not yet recorded.*
+
+Price tables
+------------
+
+``lz_price_tables`` holds 343 entries in flops, each behind its own clock
+gate, reset to the defaults. A write is applied only between chunks, and a
+read is answered at once. *Pipeline as built: not yet recorded.*
+
+Trace
+-----
+
+``lz_trace`` walks a chunk's choices forward, appends the taken match, packs
+two tokens per beat and drives the token port. It sits behind a clock gate and
+pulses ``page_sent`` when a beat with ``m_tok_last`` is accepted. *Pipeline as
+built: not yet recorded.*
+
+Register port
+-------------
+
+``lz_apb_regs`` is the APB slave and the ``pclk`` half of the four-phase
+handshake. ``lz_apb_bridge`` holds the core half, the synchronizers, ID,
+PARAM, STATUS, ERROR and PAGES, and drives the table port. *Pipeline as built:
+not yet recorded.*

@@ -1,0 +1,267 @@
+# Clock tree at one corner and mode: insertion delay, skew and clock-path slew
+
+source $::env(FLOW_DIR)/checks/common.tcl
+
+set db_path [input_file clock_report CHECK_DB]
+set sdc_path [input_file clock_report CHECK_SDC]
+set corner $::env(CHECK_CORNER)
+set judged_clock [expr {[info exists ::env(CHECK_CLOCK)] ? $::env(CHECK_CLOCK) : ""}]
+set insertion_limit 350.0
+set skew_limit 80.0
+
+# Libraries of the corner. The SRAM macros have a typical view only.
+set corner_tags {slow _SS_ typical _TT_ fast _FF_}
+if {![dict exists $corner_tags $corner]} {
+  check_fail clock_report "corner '$corner' is none of [dict keys $corner_tags]"
+}
+foreach lib $slow_libs {
+  set path [string map [list _SS_ [dict get $corner_tags $corner]] $lib]
+  if {![file readable $path]} {
+    check_fail clock_report "$path not readable"
+  }
+  read_liberty $path
+}
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+
+set block [load_design clock_report $db_path]
+
+# Constraints with the tree built. The OCV derates are taken off, so that
+# latency and skew are the tree's own and not the timing margin.
+set ::clock_tree_built 1
+read_sdc $sdc_path
+unset_timing_derate
+source $platform_dir/setRC.tcl
+
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef ne "" && [file readable $spef]} {
+  read_spef $spef
+  set parasitics "extracted ($spef)"
+} else {
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "corner $corner, constraints $sdc_path, parasitics $parasitics"
+
+# Clock tree pins
+# The tree is walked from each clock's source ports through buffers,
+# inverters and clock gates. Register clock pins and macro pins end it.
+set tree_pins {}
+set sinks {}
+set macro_sinks {}
+set unknown_cells {}
+set visited [dict create]
+set frontier {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend frontier [list [$bterm getNet] 0]
+    }
+  }
+}
+if {[llength $frontier] == 0} {
+  check_fail clock_report "no clock source port in the design"
+}
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach entry $frontier {
+    lassign $entry net inverted
+    if {[dict exists $visited [$net getName]]} {
+      continue
+    }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend tree_pins $pin_name
+      if {[$master isBlock]} {
+        lappend macro_sinks [list $pin_name $inverted]
+      } elseif {[string match ICG* [$master getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          set output [$inst findITerm GCLK]
+          lappend tree_pins "[$inst getName]/GCLK"
+          if {[$output getNet] ne "NULL"} {
+            lappend next [list [$output getNet] $inverted]
+          }
+        }
+      } elseif {[$master isSequential]} {
+        lappend sinks [list $pin_name $inverted]
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
+        set output [$inst findITerm Y]
+        lappend tree_pins "[$inst getName]/Y"
+        if {[$output getNet] ne "NULL"} {
+          lappend next [list [$output getNet] [expr {$inverted ^ [regexp {INV} [$master getName]]}]]
+        }
+      } else {
+        lappend unknown_cells $pin_name
+      }
+    }
+  }
+  set frontier $next
+}
+
+set failures {}
+if {[llength $unknown_cells] > 0} {
+  lappend failures "[llength $unknown_cells] clock pins on logic other than buffers, inverters and gates, such as [plain_name [lindex $unknown_cells 0]]"
+}
+
+# Every macro clock pin hangs on the tree
+set reached [lmap entry $macro_sinks {lindex $entry 0}]
+set off_tree {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $pin_name ni $reached} {
+      lappend off_tree $pin_name
+    }
+  }
+}
+if {[llength $off_tree] > 0} {
+  lappend failures "[llength $off_tree] macro clock pins off the clock tree, such as [plain_name [lindex $off_tree 0]]"
+}
+
+# Early and late latency of a sink: the arrivals of its active edge, less
+# half a period where the tree inverts the clock.
+proc sink_latency {entry period} {
+  lassign $entry pin_name inverted
+  set pin [get_pins $pin_name]
+  set latencies {}
+  foreach property {arrival_min_rise arrival_max_rise} {
+    set arrival [get_property $pin $property]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
+      return {}
+    }
+    lappend latencies [expr {$arrival - ($inverted ? $period / 2.0 : 0.0)}]
+  }
+  return $latencies
+}
+
+# Insertion delay and skew of the judged clock
+if {$judged_clock ne ""} {
+  set clock [get_clocks -quiet $judged_clock]
+  if {[llength $clock] == 0} {
+    check_fail clock_report "no clock $judged_clock in $sdc_path"
+  }
+  set period [get_property $clock period]
+
+  set early {}
+  set late {}
+  set missing {}
+  foreach entry $sinks {
+    set pin [get_pins [lindex $entry 0]]
+    if {$judged_clock ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
+      continue
+    }
+    set latencies [sink_latency $entry $period]
+    if {$latencies eq {}} {
+      lappend missing [lindex $entry 0]
+      continue
+    }
+    lappend early [list [lindex $latencies 0] [lindex $entry 0]]
+    lappend late [list [lindex $latencies 1] [lindex $entry 0]]
+  }
+  set macro_early {}
+  set macro_late {}
+  foreach entry $macro_sinks {
+    set latencies [sink_latency $entry $period]
+    if {$latencies eq {}} {
+      lappend missing [lindex $entry 0]
+    } else {
+      lappend macro_early [lindex $latencies 0]
+      lappend macro_late [lindex $latencies 1]
+    }
+  }
+  if {[llength $late] == 0} {
+    check_fail clock_report "no register on $judged_clock"
+  }
+  if {[llength $missing] > 0} {
+    lappend failures "[llength $missing] clock pins without an arrival, such as [plain_name [lindex $missing 0]]"
+  }
+
+  # Skew is the latest late arrival less the earliest early one.
+  lassign [lindex [lsort -real -index 0 $early] 0] earliest best_pin
+  lassign [lindex [lsort -real -index 0 $late] end] latest worst_pin
+  set skew [expr {$latest - $earliest}]
+  set insertion $latest
+  puts [format "%s: %d register sinks, %d macro clock pins" $judged_clock [llength $late] [llength $macro_late]]
+  puts [format "  latest   %7.1f ps  %s" $latest [plain_name $worst_pin]]
+  puts [format "  earliest %7.1f ps  %s" $earliest [plain_name $best_pin]]
+  puts [format "  register skew %.1f ps" $skew]
+  if {[llength $macro_late] > 0} {
+    set macro_earliest [tcl::mathfunc::min {*}$macro_early]
+    set macro_latest [tcl::mathfunc::max {*}$macro_late]
+    puts [format "  macro clock pins %.1f to %.1f ps" $macro_earliest $macro_latest]
+    set insertion [expr {max($insertion, $macro_latest)}]
+    set macro_skew [expr {$macro_latest - $macro_earliest}]
+    if {$macro_skew > $skew_limit} {
+      lappend failures [format "skew among the macro clock pins %.1f ps over %.0f" $macro_skew $skew_limit]
+    }
+  }
+  puts [format "  insertion delay %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" $insertion $insertion_limit $skew $skew_limit]
+  if {$insertion > $insertion_limit} {
+    lappend failures [format "insertion delay %.1f ps over %.0f" $insertion $insertion_limit]
+  }
+  if {$skew > $skew_limit} {
+    lappend failures [format "register skew %.1f ps over %.0f" $skew $skew_limit]
+  }
+}
+
+# Clock-path slew, where the constraints limit it
+set channel [open $sdc_path r]
+set sdc_text [read $channel]
+close $channel
+set slew_limit {}
+foreach line [split $sdc_text \n] {
+  if {[regexp {^\s*set_max_transition\s} $line] && [regexp -- {-clock_path} $line]} {
+    foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+      if {[string is double -strict $word]} {
+        set slew_limit [expr {$slew_limit eq {} ? $word : min($slew_limit, $word)}]
+        break
+      }
+    }
+  }
+}
+if {$slew_limit eq {}} {
+  puts "clock-path slew: no limit in $sdc_path"
+} else {
+  set worst 0.0
+  set worst_pin {}
+  set over 0
+  set no_slew {}
+  foreach pin_name [lsort -unique [concat $tree_pins [lmap entry $sinks {lindex $entry 0}]]] {
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if {![string is double -strict $slew] || $slew <= 0.0} {
+      lappend no_slew $pin_name
+      continue
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin $pin_name
+    }
+    if {$slew > $slew_limit} {
+      incr over
+    }
+  }
+  puts [format "clock-path slew: %d pins, worst %.1f ps at %s, limit %s ps, %d over" \
+    [llength [lsort -unique $tree_pins]] $worst [plain_name $worst_pin] $slew_limit $over]
+  if {$over > 0} {
+    lappend failures [format "%d clock pins over the %s ps slew limit, worst %.1f ps at %s" $over $slew_limit $worst [plain_name $worst_pin]]
+  }
+  if {[llength $no_slew] > 0} {
+    lappend failures "[llength $no_slew] clock pins without a slew, such as [plain_name [lindex $no_slew 0]]"
+  }
+}
+
+if {[llength $failures] > 0} {
+  check_fail clock_report "$corner [file rootname [file tail $sdc_path]]: [join $failures {; }]"
+}
+puts "PASS clock_report: $corner [file rootname [file tail $sdc_path]]"

@@ -1,0 +1,66 @@
+# hyrrokkin_lz: clock tree, routing, ECO, GDS and picture
+
+SHIFT_SDC_FILE ?= $(SDC_DIR)/shift.sdc
+export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
+
+ROUTE_COMMON := flow/route_settings.tcl flow/scripts/route_common.tcl $(SDC_FILES)
+
+# Sign-off's parasitics, per corner, for the ECO; without them the ECO
+# extracts its own.
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+export ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
+
+# The ECO stage runs on the routed database when ECO=1, and its result is
+# then the final layout.
+ECO ?= 0
+FINAL_STAGE := $(if $(filter 1,$(ECO)),11_eco,10_route_detail)
+
+.PHONY: cts cts_repair route_global route_detail eco final gds picture route
+
+$(eval $(call layout_stage,cts,7_cts,$(LAYOUT_DIR)/6_place_detail.odb $(ROUTE_COMMON)))
+$(eval $(call layout_stage,cts_repair,8_cts_repair,$(LAYOUT_DIR)/7_cts.odb $(ROUTE_COMMON)))
+$(eval $(call layout_stage,route_global,9_route_global,$(LAYOUT_DIR)/8_cts_repair.odb $(ROUTE_COMMON)))
+$(eval $(call layout_stage,route_detail,10_route_detail,$(LAYOUT_DIR)/9_route_global.odb $(ROUTE_COMMON)))
+$(eval $(call layout_stage,eco,11_eco,$(LAYOUT_DIR)/10_route_detail.odb $(ROUTE_COMMON) \
+  $(wildcard $(ECO_SPEF_DIR)/*.spef)))
+
+# Final database: a copy of the last stage, under the names that sign-off reads
+FINAL_FILES := $(foreach ext,odb def v,$(LAYOUT_DIR)/final.$(ext))
+$(FINAL_FILES) &: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+	@for ext in odb def v; do cp $(LAYOUT_DIR)/$(FINAL_STAGE).$$ext $(LAYOUT_DIR)/final.$$ext; done
+	@echo "[final] $(FINAL_STAGE)"
+
+final: $(FINAL_FILES)
+
+# GDS: the final DEF streamed with its vias, cells' and macros' layouts merged
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_GDS_FILES ?= $(foreach tag,L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+MACRO_GDS_FILES ?=
+GDS_ALLOW_EMPTY ?= fakeram.*
+REMOVED_LAYERS ?= V7 M8 V8 M9
+KIT_LAYER_MAP := $(PDK_DIR)/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap
+GDS_FILE := $(LAYOUT_DIR)/final.gds
+
+$(eval $(call stamp_rule,gds,$(LAYOUT_DIR)/final.def flow/scripts/finish.py $(TECH_LEF) \
+  $(CELL_GDS_FILES) $(MACRO_GDS_FILES) $(KIT_LAYER_MAP),GDS_ALLOW_EMPTY REMOVED_LAYERS))
+
+$(GDS_FILE): $(STAMP_DIR)/gds.hash $(LAYOUT_DIR)/final.def
+	$(call run_stage,gds,$(GDS_PYTHON) flow/scripts/finish.py --top $(TOP) \
+	  --def $(LAYOUT_DIR)/final.def --tech $(PLATFORM_DIR)/asap7_7m.lyt \
+	  --layer-map $(PLATFORM_DIR)/asap7_7m.map --kit-layer-map $(KIT_LAYER_MAP) \
+	  --removed-layers "$(REMOVED_LAYERS)" --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	  --gds $(CELL_GDS_FILES) $(MACRO_GDS_FILES) --out $@)
+
+gds: $(GDS_FILE)
+
+# Layout picture
+PICTURE := $(BUILD)/$(TOP).png
+PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+$(PICTURE): $(LAYOUT_DIR)/final.def flow/scripts/picture.tcl
+	$(call run_stage,picture,PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ \
+	  $(PICTURE_TOOL) $(FLOW_DIR)/scripts/picture.tcl)
+
+picture: $(PICTURE)
+
+route: gds picture

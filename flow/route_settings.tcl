@@ -1,0 +1,52 @@
+# Flow settings for hyrrokkin_lz after detailed placement, by stage
+
+# Corners and modes
+# The SRAM views are typical only, so both corners read the same macro Liberty.
+set fast_libs [lmap lib $slow_libs {string map {_SS_ _FF_} $lib}]
+set corner_libs [dict create \
+  slow [concat $slow_libs $macro_libs] \
+  fast [concat $fast_libs $macro_libs]]
+set mode_sdcs [dict create \
+  func $::env(SDC_FILE) \
+  shift $::env(SHIFT_SDC_FILE)]
+
+# Clock tree
+set core_clock core_clk
+set apb_clock apb_clk
+set clock_port clk
+set clock_gate_pattern ICG*
+set sram_clock_pin clk
+set clock_wire_layer M5
+set clock_tree_cells {
+  BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+}
+set clock_tree_skew 50.0
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set trunk_spacing 90.0
+set trunk_layers M6-M7
+set trunk_ndr clock_trunk
+set trunk_edge_offset 1.5
+set sram_clock_lead 40.0
+set sram_hang_reach 100.0
+set sram_hang_passes 6
+# r c / 2 of an M5 clock wire after setRC.tcl, in ps per um squared
+set sram_wire_delay 0.0017
+set sram_wire_cost 0.05
+set sram_lead_tolerance 10.0
+set clock_latency_limit 350.0
+set clock_skew_limit 80.0
+
+# Repair after the tree
+set setup_margin 0.0
+set hold_margin 5.0
+set hold_buffer_limit 30
+
+# Global route
+set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
+set route_congestion_iterations 100
+
+# Detailed route
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set route_seed 1
+

@@ -1,0 +1,371 @@
+# Clock trees: core_clk trunk to a tap at the die centre, tree below it, SRAMs above the leaves
+
+source $::env(FLOW_DIR)/scripts/route_common.tcl
+
+load_layout $layout_dir/6_place_detail.odb {func}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster $trunk_cell]
+set trunk_width [microns [$trunk_master getWidth]]
+
+# Free spots
+# A spot is free when a trunk buffer there clears every macro and its halo.
+proc free_spot {x y} {
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    if {$x + $::trunk_width > [microns [$box xMin]] - $::macro_halo
+        && $x < [microns [$box xMax]] + $::macro_halo
+        && $y + $::row_height > [microns [$box yMin]] - $::macro_halo
+        && $y < [microns [$box yMax]] + $::macro_halo} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set core [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+
+proc row_y {y} {
+  expr {$::core_y0 + floor(($y - $::core_y0) / $::row_height) * $::row_height}
+}
+
+# Tap
+# The die centre lies on a tree bank, so the tap goes to the nearest free
+# site in the centre row, which is the channel beside it.
+set die [$block getDieArea]
+set centre_x [microns [expr {([$die xMin] + [$die xMax]) / 2}]]
+set tap_y [row_y [microns [expr {([$die yMin] + [$die yMax]) / 2}]]]
+set tap_x {}
+for {set step 0} {$tap_x eq {} && $step * $site_width < $core_x1 - $core_x0} {incr step} {
+  foreach x [list [expr {$centre_x + $step * $site_width}] [expr {$centre_x - $step * $site_width}]] {
+    if {$tap_x eq {} && $x >= $core_x0 && $x + $trunk_width <= $core_x1 && [free_spot $x $tap_y]} {
+      set tap_x $x
+    }
+  }
+}
+if {$tap_x eq {}} {
+  flow_fail "no free site for the clock tap in the row at y = $tap_y"
+}
+
+# Trunk path
+# East along the north edge from the clock pin, then south to the tap.
+set port [$block findBTerm $clock_port]
+set pin_box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set edge_y [row_y [expr {$core_y1 - $trunk_edge_offset}]]
+set pin_x [expr {max($pin_x, $core_x0)}]
+set east_leg [expr {abs($tap_x - $pin_x)}]
+set trunk_length [expr {$east_leg + $edge_y - $tap_y}]
+
+proc trunk_point {distance} {
+  global pin_x tap_x edge_y east_leg
+  if {$distance <= $east_leg} {
+    return [list [expr {$pin_x + ($tap_x > $pin_x ? $distance : -$distance)}] $edge_y]
+  }
+  return [list $tap_x [row_y [expr {$edge_y - ($distance - $east_leg)}]]]
+}
+
+# Buffers stand evenly along the path; one that falls on a macro slides
+# along it to the nearest free spot.
+set segments [expr {max(1, int(ceil($trunk_length / $trunk_spacing)))}]
+set spots [list [list $pin_x $edge_y]]
+for {set i 1} {$i < $segments} {incr i} {
+  set distance [expr {$i * $trunk_length / $segments}]
+  set spot {}
+  for {set shift 0.0} {$spot eq {} && $shift < $trunk_length} {set shift [expr {$shift + $row_height}]} {
+    foreach candidate [list [expr {$distance - $shift}] [expr {$distance + $shift}]] {
+      if {$spot eq {} && $candidate >= 0 && $candidate <= $trunk_length} {
+        lassign [trunk_point $candidate] x y
+        if {[free_spot $x $y]} {
+          set spot [list $x $y]
+        }
+      }
+    }
+  }
+  if {$spot eq {}} {
+    flow_fail "no free spot for trunk buffer $i"
+  }
+  lappend spots $spot
+}
+lappend spots [list $tap_x $tap_y]
+
+set clock_net [$port getNet]
+
+# Trunk buffers
+set sinks [$clock_net getITerms]
+set upstream $clock_net
+set trunk_nets {}
+set trunk_insts {}
+set index 0
+foreach spot $spots {
+  set name [expr {$index == [llength $spots] - 1 ? "clk_tap" : "clk_trunk_$index"}]
+  set inst [odb::dbInst_create $block $trunk_master ${name}_buf]
+  $inst setLocation [dbu [lindex $spot 0]] [dbu [lindex $spot 1]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $upstream
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend trunk_insts $inst
+  lappend trunk_nets $net
+  set upstream $net
+  incr index
+}
+set tap_net $upstream
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $tap_net
+}
+check_supplies
+
+detailed_placement
+foreach inst $trunk_insts {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [$inst getName]
+}
+
+# Trunk routing rule
+# Double width and spacing on the trunk layers, and the trunk kept to them.
+# The tap net is short and left to the tree builder.
+set ndr_layers [string map {- :} $trunk_layers]
+create_ndr -name $trunk_ndr -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
+foreach net [lrange $trunk_nets 0 end-1] {
+  assign_ndr -ndr $trunk_ndr -net [$net getName]
+  set_net_routing -layers $trunk_layers [get_nets [$net getName]]
+  set_dont_touch [$net getName]
+}
+
+# Tree below the tap
+# core_clk is defined at the tap's output while the tree is built, so that
+# the builder takes the tap as its root and balances the gated branches
+# against the rest. Given the tap net by -clk_nets instead, it builds each
+# gate's branch on its own and leaves them unbalanced.
+set period [get_property [get_clocks $core_clock] period]
+create_clock -name $core_clock -period $period [get_pins [[lindex $trunk_insts end] getName]/Y]
+estimate_parasitics -placement
+clock_tree_synthesis -max_skew $clock_tree_skew -buf_list $clock_tree_cells
+report_cts -out_file $report_dir/cts_builder.rpt
+
+set ::clock_tree_built 1
+read_mode_constraints func [dict get $mode_sdcs func]
+estimate_parasitics -placement
+
+# Ungated tree nets
+# Every net reached from the tap through buffers alone, with the arrival and
+# place of its driver.
+proc tree_nets {root} {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![[$inst getMaster] isCore] || [clock_gate_instance $inst]} {
+        continue
+      }
+      set liberty_cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
+      if {![get_property $liberty_cell is_buffer]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# SRAM clock pins
+# The builder gives each SRAM a leaf buffer of its own beside the clock pin,
+# balanced with the registers. That buffer's input is moved up the tree, to
+# the net that brings the pin closest to the mean register arrival less the
+# lead, so that the SRAMs' 50 ps hold is met without delay cells on their
+# inputs. Each pass corrects the choice by the arrival measured at the pin.
+set slow_scene func_slow
+
+proc mean_register_arrival {scene} {
+  set total 0.0
+  set registers [register_clock_pins $::core_clock]
+  foreach pin $registers {
+    set total [expr {$total + [clock_arrival $pin $scene]}]
+  }
+  expr {$total / [llength $registers]}
+}
+
+proc iterm_point {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# An SRAM that shares its leaf net gets a buffer of its own first.
+set sram_buffers {}
+set index 0
+foreach inst [macro_instances] {
+  set iterm [$inst findITerm $sram_clock_pin]
+  set net [$iterm getNet]
+  set driver [$net getFirstDriverInst]
+  if {$driver eq "NULL"} {
+    flow_fail "[$iterm getName] has no clock driver after the tree"
+  }
+  if {[$net getITermCount] > 2} {
+    set buffer [odb::dbInst_create $block [$driver getMaster] sram_clk_buf_$index]
+    set own_net [odb::dbNet_create $block sram_clk_$index]
+    $own_net setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $own_net
+    [$buffer findITerm Y] connect $own_net
+    [$buffer findITerm A] connect $net
+    lassign [iterm_point $iterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set driver $buffer
+    incr index
+  }
+  lappend sram_buffers [list $iterm $driver]
+}
+check_supplies
+detailed_placement
+estimate_parasitics -placement
+
+# Moves interact through the loads they shift, so only SRAMs off by more than
+# the tolerance move, and the best pass is kept.
+set sram_outputs [lmap entry $sram_buffers {[[lindex $entry 1] findITerm Y] getNet}]
+set best_worst {}
+for {set pass 1} {$pass <= $sram_hang_passes} {incr pass} {
+  set target [expr {[mean_register_arrival $slow_scene] - $sram_clock_lead}]
+  set measured {}
+  set worst 0.0
+  foreach entry $sram_buffers {
+    lassign $entry iterm buffer
+    set input [$buffer findITerm A]
+    set pin_arrival [clock_arrival [get_pins [$iterm getName]] $slow_scene]
+    set through [expr {$pin_arrival - [clock_arrival [get_pins [$input getName]] $slow_scene]}]
+    lappend measured [list $iterm $input $pin_arrival $through]
+    set worst [expr {max($worst, abs($pin_arrival - $target))}]
+  }
+  puts [format "SRAM clocks, pass %d: target %.1f ps, worst miss %.1f ps" $pass $target $worst]
+  if {$best_worst eq {} || $worst < $best_worst} {
+    set best_worst $worst
+    set best_nets [lmap entry $measured {[[lindex $entry 1] getNet]}]
+  }
+  if {$worst <= $sram_lead_tolerance || $pass == $sram_hang_passes} {
+    break
+  }
+
+  set tree [tree_nets $tap_net]
+  foreach entry $measured {
+    lassign $entry iterm input pin_arrival through
+    if {abs($pin_arrival - $target) <= $sram_lead_tolerance} {
+      continue
+    }
+    lassign [iterm_point $input] buffer_x buffer_y
+    set best {}
+    foreach net $tree {
+      if {[lsearch -exact $sram_outputs $net] >= 0} {
+        continue
+      }
+      set nearest {}
+      foreach pin [$net getITerms] {
+        if {$pin eq $input} {
+          continue
+        }
+        lassign [iterm_point $pin] x y
+        set distance [microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+        if {$distance <= $sram_hang_reach && ($nearest eq {} || $distance < [lindex $nearest 1])} {
+          set nearest [list $pin $distance]
+        }
+      }
+      if {$nearest eq {}} {
+        continue
+      }
+      lassign $nearest pin distance
+      set arrival [clock_arrival [get_pins [$pin getName]] $slow_scene]
+      if {$arrival eq {}} {
+        continue
+      }
+      set predicted [expr {$arrival + $sram_wire_delay * $distance * $distance + $through}]
+      set cost [expr {abs($predicted - $target) + $sram_wire_cost * $distance}]
+      if {$best eq {} || $cost < [lindex $best 0]} {
+        set best [list $cost $net]
+      }
+    }
+    set net [lindex $best 1]
+    if {$net ne [$input getNet]} {
+      $input disconnect
+      $input connect $net
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+foreach entry $sram_buffers net $best_nets {
+  set input [[lindex $entry 1] findITerm A]
+  if {$net ne [$input getNet]} {
+    $input disconnect
+    $input connect $net
+  }
+}
+set hang_report {}
+foreach entry $sram_buffers {
+  lassign $entry iterm buffer
+  lappend hang_report [format "%-52s %-20s %-28s" [[$iterm getInst] getName] [$buffer getName] [[[$buffer findITerm A] getNet] getName]]
+}
+foreach entry $sram_buffers {
+  set_dont_touch [[lindex $entry 1] getName]
+}
+
+# Legal placement
+check_legal_placement $report_dir/cts_placement.rpt
+check_supplies
+
+# Clock report
+estimate_parasitics -placement
+set clock_file $report_dir/cts_clock.rpt
+set out [open $clock_file w]
+puts $out "Trunk: [llength $trunk_insts] buffers ($trunk_cell), [format %.1f $trunk_length] um from the clock pin to the tap at [format {%.2f %.2f} $tap_x $tap_y]"
+foreach inst $trunk_insts {
+  set box [$inst getBBox]
+  set line [format "  %-16s %8.2f %8.2f" [$inst getName] [microns [$box xMin]] [microns [$box yMin]]]
+  foreach scene [scenes_of_mode func] {
+    append line [format "  %s %6.1f ps" $scene [clock_arrival [get_pins [$inst getName]/Y] $scene]]
+  }
+  puts $out $line
+}
+puts $out "\nSRAM clock buffers and their input nets (target lead [format %.0f $sram_clock_lead] ps at $slow_scene)"
+puts $out [join $hang_report \n]
+puts $out ""
+close $out
+
+set core_figures [clock_tree_report $core_clock func $clock_file]
+clock_tree_report $apb_clock func $clock_file
+set leads [sram_clock_report $core_figures $clock_file]
+
+set failures {}
+dict for {scene figures} $core_figures {
+  lassign $figures first last mean
+  if {$last > $clock_latency_limit} {
+    lappend failures [format "insertion delay %.1f ps at %s over %.0f ps" $last $scene $clock_latency_limit]
+  }
+  if {$last - $first > $clock_skew_limit} {
+    lappend failures [format "skew %.1f ps at %s over %.0f ps" [expr {$last - $first}] $scene $clock_skew_limit]
+  }
+}
+if {[llength $failures] > 0} {
+  flow_fail [join $failures "; "]
+}
+
+# Timing
+report_timing_summary $report_dir/cts_timing.rpt
+stage_figures cts $report_dir/cts.rpt [list "SRAM lead" [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]]
+
+write_stage 7_cts

@@ -1,0 +1,108 @@
+# Hyrrokkin-LZ sign-off, implementation part
+
+include = "signoff/hyrrokkin_lz.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/hyrrokkin_lz.v"
+def = "build/layout/final.def"
+gds = "build/layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets that the specification leaves open
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["s_axis_*", "m_tok_*", "apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+# SRAM macros
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["macros/fakeram7_256x32.v"]
+
+# Unread register port bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]",
+         "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+         "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]",
+         "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]",
+         "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word addressed, and no writable register is wider than the 12-bit price entries"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched into eight chains after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latch between the core and APB parts of one scan chain, open while the core clock is low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through lz_reset_sync in the clk domain and in the pclk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "asserted asynchronously, released through lz_reset_sync in the pclk domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "scan_mode holds the output of every reset synchronizer released while the chains shift, so the raw resets reach only the synchronizer flops"
+
+# APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.req", "u_apb_bridge.ack"]
+reason = "four-phase request and acknowledge, each through a two-flop lz_sync into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.held_addr", "u_apb_regs.held_write", "u_apb_regs.held_wdata"]
+reason = "held from request to acknowledge, and read in clk only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_rdata", "u_apb_bridge.held_error"]
+reason = "written before the acknowledge rises, and read in pclk only once the synchronized acknowledge is seen"

@@ -26,3 +26,8 @@ SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
 LAYOUT_VERSION := $(shell $(LAYOUT_TOOL) --version 2>/dev/null | head -1)
 TOOL_VERSIONS = $(SYNTH_TOOL) --version; $(LAYOUT_TOOL) --version; \
   $(SIM_TOOL) --version; $(EQUIV_TOOL) --version
+
+# Testbench run: $(call SIM_RUN,TOP,ARGUMENTS)
+SIM_RUN = $(SIM) --top $(1) $(2)
+# Reads more arguments from a file
+SIM_ARGS_FROM = -f

@@ -47,7 +47,7 @@ export SDC_FILE := $(abspath $(SDC_FILE))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place_detail place \
-  check_targets equiv versions clean FORCE
+  check_targets equiv versions clean ci ci_function ci_layout FORCE
 
 all: place
 
@@ -133,8 +133,28 @@ equiv: $(LAYOUT_DIR)/$(EQUIV_STAGE).odb
 	  "$(RTL_FILES)" "$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" $(SYNTH_DIR)/stages)
 	$(call run_stage,equiv,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml)
 
+include flow/checks.mk
+
 versions:
 	@$(TOOL_VERSIONS)
+
+# Sign-off command
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+CI_DIR := $(BUILD)/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench
+
+# Continuous integration: the bench and its checks, the flow through
+# placement with its own checks, equivalence, and the early sign-off run on
+# the placed DEF.
+ci_function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
+
+ci_layout: place check_targets equiv
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place_detail.def -j $(THREADS) --out $(CI_DIR)/early
+
+ci: ci_function ci_layout
+	@echo "ci: all checks passed"
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIV_DIR)

@@ -1,6 +1,6 @@
 # Hyrrokkin-LZ sign-off, implementation part
 
-include = "signoff/hyrrokkin_lz.limits.toml"
+include = ["signoff/hyrrokkin_lz.limits.toml", "signoff/hyrrokkin_lz.power.toml"]
 design = "design.json"
 
 [files]

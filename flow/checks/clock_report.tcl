@@ -34,11 +34,35 @@ read_sdc $sdc_path
 unset_timing_derate
 source $platform_dir/setRC.tcl
 
+# Parasitics: sign-off's own where given, else extracted from the routed
+# wires, else estimated from placement. Before routing, clock nets are
+# estimated as M5 wires, the middle of their M4 to M7 layers, because the
+# platform's clock RC is well above that of any of them.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-if {$spef ne "" && [file readable $spef]} {
-  read_spef $spef
-  set parasitics "extracted ($spef)"
+if {$spef ne ""} {
+  read_spef [input_file clock_report CHECK_SPEF]
+  set parasitics "read from $spef"
+} elseif {$routed} {
+  set rules $kit_dir/rcx_patterns.rules
+  if {![file readable $rules]} {
+    check_fail clock_report "$rules not readable"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rules
+  close [file tempfile extracted clock_report.spef]
+  write_spef $extracted
+  read_spef $extracted
+  file delete $extracted
+  set parasitics "extracted from the routed wires"
 } else {
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
@@ -129,20 +153,22 @@ if {[llength $off_tree] > 0} {
   lappend failures "[llength $off_tree] macro clock pins off the clock tree, such as [plain_name [lindex $off_tree 0]]"
 }
 
-# Early and late latency of a sink: the arrivals of its active edge, less
-# half a period where the tree inverts the clock.
+# Latency of a sink: the arrival of its active edge, less half a period
+# where the tree inverts the clock. As in the sign-off clock figures, it is
+# taken midway between the early and the late arrival, which differ by the
+# slews of the two analyses even without derates.
 proc sink_latency {entry period} {
   lassign $entry pin_name inverted
   set pin [get_pins $pin_name]
-  set latencies {}
+  set total 0.0
   foreach property {arrival_min_rise arrival_max_rise} {
     set arrival [get_property $pin $property]
     if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
       return {}
     }
-    lappend latencies [expr {$arrival - ($inverted ? $period / 2.0 : 0.0)}]
+    set total [expr {$total + $arrival}]
   }
-  return $latencies
+  expr {$total / 2.0 - ($inverted ? $period / 2.0 : 0.0)}
 }
 
 # Insertion delay and skew of the judged clock
@@ -153,52 +179,48 @@ if {$judged_clock ne ""} {
   }
   set period [get_property $clock period]
 
-  set early {}
-  set late {}
+  set latencies {}
   set missing {}
   foreach entry $sinks {
     set pin [get_pins [lindex $entry 0]]
     if {$judged_clock ni [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
       continue
     }
-    set latencies [sink_latency $entry $period]
-    if {$latencies eq {}} {
-      lappend missing [lindex $entry 0]
-      continue
-    }
-    lappend early [list [lindex $latencies 0] [lindex $entry 0]]
-    lappend late [list [lindex $latencies 1] [lindex $entry 0]]
-  }
-  set macro_early {}
-  set macro_late {}
-  foreach entry $macro_sinks {
-    set latencies [sink_latency $entry $period]
-    if {$latencies eq {}} {
+    set latency [sink_latency $entry $period]
+    if {$latency eq {}} {
       lappend missing [lindex $entry 0]
     } else {
-      lappend macro_early [lindex $latencies 0]
-      lappend macro_late [lindex $latencies 1]
+      lappend latencies [list $latency [lindex $entry 0]]
     }
   }
-  if {[llength $late] == 0} {
+  set macro_latencies {}
+  foreach entry $macro_sinks {
+    set latency [sink_latency $entry $period]
+    if {$latency eq {}} {
+      lappend missing [lindex $entry 0]
+    } else {
+      lappend macro_latencies $latency
+    }
+  }
+  if {[llength $latencies] == 0} {
     check_fail clock_report "no register on $judged_clock"
   }
   if {[llength $missing] > 0} {
     lappend failures "[llength $missing] clock pins without an arrival, such as [plain_name [lindex $missing 0]]"
   }
 
-  # Skew is the latest late arrival less the earliest early one.
-  lassign [lindex [lsort -real -index 0 $early] 0] earliest best_pin
-  lassign [lindex [lsort -real -index 0 $late] end] latest worst_pin
+  set latencies [lsort -real -index 0 $latencies]
+  lassign [lindex $latencies 0] earliest best_pin
+  lassign [lindex $latencies end] latest worst_pin
   set skew [expr {$latest - $earliest}]
   set insertion $latest
-  puts [format "%s: %d register sinks, %d macro clock pins" $judged_clock [llength $late] [llength $macro_late]]
+  puts [format "%s: %d register sinks, %d macro clock pins" $judged_clock [llength $latencies] [llength $macro_latencies]]
   puts [format "  latest   %7.1f ps  %s" $latest [plain_name $worst_pin]]
   puts [format "  earliest %7.1f ps  %s" $earliest [plain_name $best_pin]]
   puts [format "  register skew %.1f ps" $skew]
-  if {[llength $macro_late] > 0} {
-    set macro_earliest [tcl::mathfunc::min {*}$macro_early]
-    set macro_latest [tcl::mathfunc::max {*}$macro_late]
+  if {[llength $macro_latencies] > 0} {
+    set macro_earliest [tcl::mathfunc::min {*}$macro_latencies]
+    set macro_latest [tcl::mathfunc::max {*}$macro_latencies]
     puts [format "  macro clock pins %.1f to %.1f ps" $macro_earliest $macro_latest]
     set insertion [expr {max($insertion, $macro_latest)}]
     set macro_skew [expr {$macro_latest - $macro_earliest}]
@@ -221,14 +243,20 @@ set sdc_text [read $channel]
 close $channel
 set slew_limit {}
 foreach line [split $sdc_text \n] {
-  if {[regexp {^\s*set_max_transition\s} $line] && [regexp -- {-clock_path} $line]} {
-    foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
-      if {[string is double -strict $word]} {
-        set slew_limit [expr {$slew_limit eq {} ? $word : min($slew_limit, $word)}]
-        break
-      }
+  if {![regexp {^\s*set_max_transition\s} $line] || ![regexp -- {-clock_path} $line]} {
+    continue
+  }
+  set value {}
+  foreach word [lrange [regexp -all -inline {\S+} $line] 1 end] {
+    if {[string is double -strict $word]} {
+      set value $word
+      break
     }
   }
+  if {$value eq {}} {
+    check_fail clock_report "no number in the clock-path slew limit '[string trim $line]'"
+  }
+  set slew_limit [expr {$slew_limit eq {} ? $value : min($slew_limit, $value)}]
 }
 if {$slew_limit eq {}} {
   puts "clock-path slew: no limit in $sdc_path"

@@ -152,8 +152,11 @@ def write(arguments):
     lattices = {vdd: (core[0] + origin_x, core[1] + origin_y),
                 vss: (core[0] + origin_x + OFFSET, core[1] + origin_y + OFFSET)}
 
+    source = os.path.relpath(arguments.defin)
+    if source.startswith(".."):
+        source = os.path.abspath(arguments.defin)
     lines = [f"# Power source points on the {LAYER} straps, stand-ins for the bumps.",
-             f"# Written by flow/checks/power_sources.py from {os.path.relpath(arguments.defin)}; do not edit.",
+             f"# Written by flow/checks/power_sources.py from {source}; do not edit.",
              "", "[power]"]
     for net, (x0, y0) in lattices.items():
         points = lattice_sites(core, x0, y0)

@@ -2,9 +2,9 @@
 
 source $::env(FLOW_DIR)/checks/common.tcl
 
-set block [load_design scan_shift [input_file scan_shift CHECK_DB]]
+set block [load_design scan_chains [input_file scan_chains CHECK_DB]]
 if {![info exists ::env(CHECK_OUT)] || $::env(CHECK_OUT) eq ""} {
-  check_fail scan_shift "CHECK_OUT is not set"
+  check_fail scan_chains "CHECK_OUT is not set"
 }
 set out_dir $::env(CHECK_OUT)
 file mkdir $out_dir/cells
@@ -53,16 +53,16 @@ proc clock_polarity {iterm} {
     }
     set net [$input getNet]
   }
-  check_fail scan_shift "no clock port behind [plain_name [$iterm getName]]"
+  check_fail scan_chains "no clock port behind [plain_name [$iterm getName]]"
 }
 
 # Next element of a chain from a net: a scan input, a lockup latch or the
-# chain's output port, found through buffers and inverters. A chain net
-# also feeds logic, so every branch is followed and exactly one element
-# must turn up.
+# chain's output port, found through buffers and inverters, hold buffers
+# included. A chain net also feeds logic, so every branch is followed and
+# exactly one element must turn up.
 proc chain_step {net out_port} {
   set frontier [list [list $net 0]]
-  for {set level 0} {$level < 8 && [llength $frontier] > 0} {incr level} {
+  for {set level 0} {$level < 64 && [llength $frontier] > 0} {incr level} {
     set found {}
     set next {}
     foreach entry $frontier {
@@ -194,7 +194,7 @@ if {$chained != $scan_flops} {
   lappend faults "[expr {$scan_flops - $chained}] scan flops on no chain"
 }
 if {[llength $faults] > 0} {
-  check_fail scan_shift [join $faults {; }]
+  check_fail scan_chains [join $faults {; }]
 }
 
 # Netlist, without the cells that carry no logic
@@ -217,7 +217,7 @@ foreach inst [$block getInsts] {
 }
 set model_files [glob -nocomplain $kit_dir/verilog/stdcell/asap7sc7p5t_*_RVT_*.v]
 if {[llength $model_files] == 0} {
-  check_fail scan_shift "no cell models in $kit_dir/verilog/stdcell"
+  check_fail scan_chains "no cell models in $kit_dir/verilog/stdcell"
 }
 set models {}
 foreach tag [dict keys $tags] {

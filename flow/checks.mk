@@ -1,0 +1,101 @@
+# Targets that the sign-off command does not measure, one check each
+
+CHECK_DIR ?= $(REPORT_DIR)/checks
+CHECK_TIMEOUT ?= 1800
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+FINAL_DEF ?= $(LAYOUT_DIR)/final.def
+FINAL_GDS ?= $(LAYOUT_DIR)/final.gds
+FLOORPLAN_DB ?= $(LAYOUT_DIR)/1_floorplan.odb
+SCAN_DB ?= $(FINAL_DEF)
+CLOCK_DB ?= $(FINAL_DEF)
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+POWER_SOURCES ?= signoff/$(TOP).power.toml
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+LAYER_MAPS ?= $(PDK_DIR)/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap \
+  $(PDK_DIR)/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
+MACRO_MODELS ?= $(sort $(wildcard macros/*.v))
+CLOCK_GATE_MODEL ?= tb/cells/ICGx1_ASAP7_75t_L.sv
+
+SIGNOFF_CHECKS := gds_layers track_share vt_share outline power_sources xprop_sim scan_shift clock_report
+
+.PHONY: signoff_checks power_sources_file $(SIGNOFF_CHECKS)
+
+# run_check NAME COMMAND [LOG]: passes on exit 0 with a line 'PASS NAME' in its log
+define run_check
+	@mkdir -p $(CHECK_DIR)
+	@echo "[$(or $(3),$(1))] start"
+	@log=$(CHECK_DIR)/$(or $(3),$(1)).log; status=0; timeout $(CHECK_TIMEOUT) $(2) > $$log 2>&1 || status=$$?; \
+	  grep -vE "^(read |generated-by|wrote |\[INFO|\[WARNING)|warning:" $$log | tail -40; \
+	  if [ $$status -ne 0 ] || ! grep -q "^PASS $(1)" $$log; then \
+	    echo "FAIL $(or $(3),$(1)): exit $$status, log $$log"; exit 1; fi
+endef
+
+# The simulation checks need SIM_RUN from the tool include.
+define need_sim_run
+	@test -n '$(value SIM_RUN)' || { echo "FAIL $(1): SIM_RUN is not defined in tools/tools.mk"; exit 1; }
+endef
+
+signoff_checks:
+	@failed=; for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) -k --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "signoff_checks failed:$$failed"; exit 1; fi; \
+	  echo "signoff_checks: all passed"
+
+# Layers above M7
+gds_layers:
+	$(call run_check,gds_layers,$(CHECK_PYTHON) flow/checks/gds_layers.py $(FINAL_GDS) $(LAYER_MAPS))
+
+# Power grid share of the tracks
+track_share:
+	$(call run_check,track_share,env CHECK_DB=$(FINAL_DEF) $(LAYOUT) flow/checks/track_share.tcl)
+
+# SLVT share
+vt_share:
+	$(call run_check,vt_share,env CHECK_DB=$(FINAL_DEF) $(LAYOUT) flow/checks/vt_share.tcl)
+
+# Outline and utilization
+outline:
+	$(call run_check,outline,env CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) CHECK_DEF=$(FINAL_DEF) $(LAYOUT) flow/checks/outline.tcl)
+
+# Power source points
+power_sources:
+	$(call run_check,power_sources,$(CHECK_PYTHON) flow/checks/power_sources.py check $(FINAL_DEF) $(SIGNOFF_CONFIG))
+
+# The list of points is committed, and written again after a new grid
+power_sources_file:
+	$(CHECK_PYTHON) flow/checks/power_sources.py write $(FINAL_DEF) flow/settings.tcl -o $(POWER_SOURCES)
+
+# Control outputs after reset, in four states
+xprop_sim:
+	$(call need_sim_run,xprop_sim)
+	$(call run_check,xprop_sim,$(call SIM_RUN,xprop_tb,$(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) tests/xprop_tb.sv))
+
+# Scan shift through every chain: the chains are traced in the database,
+# which also writes the netlist, the cell models and the chain latencies.
+SCAN_SHIFT_FILES = $(SIM_ARGS_FROM) $(CHECK_DIR)/scan_shift/scan_shift.f $(MACRO_MODELS) tests/scan_shift_tb.sv
+
+scan_shift:
+	$(call need_sim_run,scan_shift)
+	$(call run_check,scan_chains,env CHECK_DB=$(SCAN_DB) CHECK_OUT=$(CHECK_DIR)/scan_shift $(LAYOUT) flow/checks/scan_chains.tcl)
+	$(call run_check,scan_shift,$(call SIM_RUN,scan_shift_tb,$(SCAN_SHIFT_FILES)))
+
+# Clock tree at every corner and mode. Insertion delay and skew are judged
+# on core_clk in the functional mode, slew wherever the constraints limit it.
+CLOCK_CORNERS := slow typical fast
+CLOCK_MODES := func shift
+CLOCK_JUDGED_func := core_clk
+CLOCK_JUDGED_shift :=
+CLOCK_SPEF_slow := SS
+CLOCK_SPEF_typical := TT
+CLOCK_SPEF_fast := FF
+
+define clock_report_rule
+.PHONY: clock_report_$(1)_$(2)
+clock_report_$(1)_$(2):
+	$$(call run_check,clock_report,env CHECK_DB=$$(CLOCK_DB) CHECK_SDC=constraints/$(1).sdc CHECK_CORNER=$(2) \
+	  CHECK_CLOCK=$$(CLOCK_JUDGED_$(1)) CHECK_SPEF=$$(wildcard $$(SIGNOFF_PARASITICS)/$$(CLOCK_SPEF_$(2)).spef) \
+	  $$(LAYOUT) flow/checks/clock_report.tcl,clock_report_$(1)_$(2))
+clock_report: clock_report_$(1)_$(2)
+endef
+$(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report_rule,$(mode),$(corner)))))

@@ -2,7 +2,7 @@
 package lz_pkg;
 
   // Sizing
-  localparam int PRICE_LANES = 4;
+  localparam int PRICE_LANES = 2;
 
   // Page and position
   localparam int PAGE_BYTES = 8192;

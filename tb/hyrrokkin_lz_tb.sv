@@ -1,0 +1,1138 @@
+// Self-checking top-level testbench of hyrrokkin_lz
+`timescale 1ns/1ps
+
+module hyrrokkin_lz_tb;
+  import lz_model_pkg::*;
+  import lz_tb_pkg::*;
+
+  localparam realtime PCLK_PERIOD = 4.0;
+  localparam realtime PCLK_PHASE = 1.373;
+  localparam realtime RESET_MIN = 16.0;
+  localparam int APB_TIMEOUT = 20000;
+  localparam logic [31:0] ID_VALUE = 32'h4C5A_0001;
+  localparam int PRICE_ENTRIES = 343;
+
+  // Clocks
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  int clk_high_ps = 555;
+  int clk_low_ps = 556;
+
+  initial begin
+    real period_ns;
+    int period_ps;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period_ps = int'(period_ns * 1000.0);
+      clk_high_ps = period_ps / 2;
+      clk_low_ps = period_ps - clk_high_ps;
+    end
+    #0.25;
+    forever begin
+      clk = 1'b1;
+      #(real'(clk_high_ps) / 1000.0);
+      clk = 1'b0;
+      #(real'(clk_low_ps) / 1000.0);
+    end
+  end
+
+  initial begin
+    #(PCLK_PHASE);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD / 2.0);
+    end
+  end
+
+  // Design
+  logic         rst_n = 1'b1;
+  logic         presetn = 1'b1;
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0]  s_axis_tkeep = '0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tready;
+  logic [63:0]  m_tok_data;
+  logic [1:0]   m_tok_keep;
+  logic         m_tok_last;
+  logic         m_tok_valid;
+  logic         m_tok_ready = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [7:0]   scan_out;
+
+  hyrrokkin_lz dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_tok_data    (m_tok_data),
+    .m_tok_keep    (m_tok_keep),
+    .m_tok_last    (m_tok_last),
+    .m_tok_valid   (m_tok_valid),
+    .m_tok_ready   (m_tok_ready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
+    .apb_paddr     (apb_paddr),
+    .apb_pwdata    (apb_pwdata),
+    .apb_prdata    (apb_prdata),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .scan_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out)
+  );
+
+  // Bench state
+  string   test_name = "";
+  lz_model model;
+  lz_prng  rng;
+
+  page_job pending[$];
+  page_job expected[$];
+  page_job driving;
+  bit      page_open = 1'b0;
+  int      beat_index = 0;
+  bit      beat_taken = 1'b0;
+  int      next_page_id = 0;
+
+  int      valid_gap_percent = 0;
+  int      ready_percent = 100;
+  int      stall_chance_permille = 0;
+  int      stall_left = 0;
+  bit      ready_hold_low = 1'b0;
+  bit      dma_hold = 1'b0;
+
+  longint  cycle = 0;
+  longint  watchdog_cycles = 64'd3_000_000;
+  longint  first_accept_cycle = -1;
+  longint  last_close_cycle = 0;
+
+  int      pages_started = 0;
+  int      pages_closed = 0;
+  int      pages_since_reset = 0;
+  int      beats_sent = 0;
+  int      beats_compared = 0;
+  int      tokens_compared = 0;
+  int      beats_discarded = 0;
+  int      pages_restarted = 0;
+  int      core_resets = 0;
+  int      apb_resets = 0;
+  int      apb_accesses = 0;
+  realtime apb_end_time = 0.0;
+  logic [1:0] error_expect = 2'b00;
+
+  logic [11:0] unmapped_addresses[$] = '{12'h014, 12'h018, 12'h100, 12'h3FC, 12'h95C, 12'h960, 12'hFFC};
+
+  // Reporting
+  function automatic string token_text(logic [31:0] token);
+    if (token[31]) return $sformatf("match len %0d dist %0d", int'(token[30:18]) + 1, int'(token[12:0]));
+    return $sformatf("literal %02h", token[7:0]);
+  endfunction
+
+  function automatic string beat_text(logic [63:0] data, logic [1:0] keep, logic last);
+    return $sformatf("data %016h keep %b last %b (%s | %s)", data, keep, last,
+                     token_text(data[31:0]), token_text(data[63:32]));
+  endfunction
+
+  function automatic string access_kind(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  function automatic void summary();
+    $display("SUMMARY test %s: %0d clk cycles, pages %0d closed of %0d started, beats in %0d, beats compared %0d, tokens compared %0d",
+             test_name, cycle, pages_closed, pages_started, beats_sent, beats_compared, tokens_compared);
+    $display("SUMMARY test %s: core resets %0d, APB resets %0d, pages restarted %0d, beats discarded %0d, APB accesses %0d",
+             test_name, core_resets, apb_resets, pages_restarted, beats_discarded, apb_accesses);
+  endfunction
+
+  bit failed = 1'b0;
+
+  function automatic void fail(string message);
+    if (failed) return;
+    failed = 1'b1;
+    $display("ERROR at %0.3f ns, cycle %0d: %s", $realtime, cycle, message);
+    summary();
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // Page queue
+  function automatic void enqueue(page_job page);
+    page.id = next_page_id++;
+    pending.push_back(page);
+  endfunction
+
+  function automatic void enqueue_bytes(string name, bytes_t data);
+    enqueue(page_from_bytes(name, data, rng));
+  endfunction
+
+  // Expectation of a page, from the model with the tables in force
+  function automatic void start_page(page_job page);
+    model.compress_page(page.bytes, page.bytes.size());
+    page.expect_data = model.beat_data;
+    page.expect_keep = model.beat_keep;
+    page.expect_last = model.beat_last;
+    page.taken_matches = model.taken_matches;
+    page.depth_cap_ends = model.depth_cap_ends;
+    page.depth_cap_four_writes = model.depth_cap_four_writes;
+    page.equal_to_end_ends = model.equal_to_end_ends;
+    page.ends_taken = model.chunks.size() > 0 && model.chunks[model.chunks.size() - 1].taken;
+    page.received = 0;
+    page.input_done = 0;
+    page.page_ended = 0;
+    if (page.expect_data.size() == 0) fail($sformatf("model gave no beat for page %0d (%s)", page.id, page.name));
+    expected.push_back(page);
+    pages_started++;
+  endfunction
+
+  // Page input: handshake at the edge, next beat driven at the falling edge
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles) fail($sformatf("watchdog: run still busy after %0d cycles", cycle));
+    if (rst_n && s_axis_tvalid && s_axis_tready) begin
+      if (!page_open) fail("s_axis beat accepted with no page");
+      if (first_accept_cycle < 0) first_accept_cycle = cycle;
+      beats_sent++;
+      beat_index++;
+      beat_taken = 1;
+
+      // An oversize page ends at its 256th beat, and its search may start
+      // while the rest is discarded.
+      if (beat_index == driving.beat_data.size() || beat_index == 256) driving.page_ended = 1;
+      if (beat_index == driving.beat_data.size()) begin
+        driving.input_done = 1;
+        if (driving.oversize) error_expect[0] = 1'b1;
+        if (driving.keep_error) error_expect[1] = 1'b1;
+        page_open = 0;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    if (!rst_n) begin
+      s_axis_tvalid = 1'b0;
+      beat_taken = 0;
+    end else if (!s_axis_tvalid || beat_taken) begin
+      beat_taken = 0;
+      s_axis_tvalid = 1'b0;
+      s_axis_tdata = {8{rng.next()}};
+      s_axis_tkeep = rng.next();
+      s_axis_tlast = rng.next() % 2;
+      if (!page_open && pending.size() > 0 && !dma_hold) begin
+        driving = pending.pop_front();
+        page_open = 1;
+        beat_index = 0;
+        start_page(driving);
+      end
+      if (page_open && !rng.percent(valid_gap_percent)) begin
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = driving.beat_data[beat_index];
+        s_axis_tkeep = driving.beat_keep[beat_index];
+        s_axis_tlast = driving.beat_last[beat_index];
+      end
+    end
+  end
+
+  // Token receiver
+  always @(negedge clk) begin
+    if (ready_hold_low) begin
+      m_tok_ready = 1'b0;
+    end else if (stall_left > 0) begin
+      stall_left--;
+      m_tok_ready = 1'b0;
+    end else if (stall_chance_permille > 0 && rng.below(1000) < stall_chance_permille) begin
+      stall_left = rng.between(20, 300);
+      m_tok_ready = 1'b0;
+    end else begin
+      m_tok_ready = rng.percent(ready_percent);
+    end
+  end
+
+  // Token checker
+  bit          stalled_beat = 1'b0;
+  logic [63:0] stalled_data;
+  logic [1:0]  stalled_keep;
+  logic        stalled_last;
+  int          reset_edges = 0;
+
+  function automatic void compare_beat();
+    page_job page = expected[0];
+    int beat = page.received;
+    if (m_tok_data !== page.expect_data[beat] || m_tok_keep !== page.expect_keep[beat] ||
+        m_tok_last !== page.expect_last[beat])
+      fail($sformatf("page %0d (%s, %0d bytes) beat %0d of %0d: expected %s, got %s",
+                     page.id, page.name, page.bytes.size(), beat, page.expect_data.size(),
+                     beat_text(page.expect_data[beat], page.expect_keep[beat], page.expect_last[beat]),
+                     beat_text(m_tok_data, m_tok_keep, m_tok_last)));
+    page.received++;
+    beats_compared++;
+    tokens_compared += int'(m_tok_keep[0]) + int'(m_tok_keep[1]);
+    if (m_tok_last) begin
+      void'(expected.pop_front());
+      pages_closed++;
+      pages_since_reset++;
+      last_close_cycle = cycle;
+    end
+  endfunction
+
+  bit outputs_defined = 1'b0;
+
+  always @(posedge clk) begin
+    if (outputs_defined && $isunknown({m_tok_data, m_tok_keep, m_tok_last, m_tok_valid, s_axis_tready}))
+      fail($sformatf("unknown core output after reset: m_tok_data %h keep %b last %b valid %b s_axis_tready %b",
+                     m_tok_data, m_tok_keep, m_tok_last, m_tok_valid, s_axis_tready));
+    if (!rst_n) begin
+      // The synchronous reset acts at the first edge after the synchronizer
+      // output rises, which at power-up is itself one edge late.
+      if (reset_edges >= (outputs_defined ? 1 : 2) && (m_tok_valid !== 1'b0 || s_axis_tready !== 1'b0))
+        fail($sformatf("core in reset: m_tok_valid %b s_axis_tready %b, both must be low", m_tok_valid, s_axis_tready));
+      stalled_beat = 0;
+    end else begin
+      if (m_tok_valid !== 1'b0 && m_tok_valid !== 1'b1) fail("m_tok_valid is unknown");
+      if (s_axis_tready !== 1'b0 && s_axis_tready !== 1'b1) fail("s_axis_tready is unknown");
+      if (stalled_beat && (m_tok_valid !== 1'b1 || m_tok_data !== stalled_data || m_tok_keep !== stalled_keep ||
+                           m_tok_last !== stalled_last))
+        fail($sformatf("m_tok beat changed before it was accepted: had %s, now valid %b %s",
+                       beat_text(stalled_data, stalled_keep, stalled_last), m_tok_valid,
+                       beat_text(m_tok_data, m_tok_keep, m_tok_last)));
+      stalled_beat = 0;
+      if (m_tok_valid && expected.size() == 0) begin
+        fail($sformatf("m_tok_valid high with no page expected: %s", beat_text(m_tok_data, m_tok_keep, m_tok_last)));
+      end else if (m_tok_valid) begin
+        if (!expected[0].page_ended)
+          fail($sformatf("token beat of page %0d (%s) before its last input beat was accepted",
+                         expected[0].id, expected[0].name));
+        if (m_tok_ready) begin
+          compare_beat();
+        end else begin
+          stalled_beat = 1;
+          stalled_data = m_tok_data;
+          stalled_keep = m_tok_keep;
+          stalled_last = m_tok_last;
+        end
+      end
+    end
+    reset_edges = rst_n ? 0 : reset_edges + 1;
+  end
+
+  // Core reset: the DMA restarts every page that is not closed, and the
+  // entropy coder drops the tokens it holds of them.
+  function automatic void core_reset_begin();
+    page_job restart[$];
+    core_resets++;
+    foreach (expected[i]) begin
+      beats_discarded += expected[i].received;
+      expected[i].received = 0;
+      expected[i].input_done = 0;
+      expected[i].page_ended = 0;
+      restart.push_back(expected[i]);
+    end
+    expected.delete();
+    for (int i = restart.size() - 1; i >= 0; i--) pending.push_front(restart[i]);
+    pages_restarted += restart.size();
+    pages_started -= restart.size();
+    page_open = 0;
+    beat_index = 0;
+    model.tables.set_defaults();
+    pages_since_reset = 0;
+    error_expect = 2'b00;
+  endfunction
+
+  always @(negedge rst_n) if (cycle > 0) core_reset_begin();
+
+  // APB reset: the bus is idle and quiet while presetn is low
+  int presetn_edges = 0;
+  always @(posedge pclk) begin
+    if (outputs_defined && $isunknown({apb_prdata, apb_pready, apb_pslverr}))
+      fail($sformatf("unknown APB output after reset: prdata %h pready %b pslverr %b", apb_prdata, apb_pready, apb_pslverr));
+    if (!presetn && presetn_edges >= (outputs_defined ? 1 : 2) && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0 || apb_prdata !== 32'h0))
+      fail($sformatf("APB in reset: pready %b pslverr %b prdata %h, all must be low", apb_pready, apb_pslverr, apb_prdata));
+    presetn_edges = presetn ? 0 : presetn_edges + 1;
+  end
+
+  // APB master
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output bit slverr, output int edges, output bit aborted);
+    rdata = '0;
+    slverr = 0;
+    edges = 0;
+    aborted = 0;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : rng.next();
+    @(posedge pclk);
+    edges = 1;
+    if (!presetn) aborted = 1;
+    if (!aborted) begin
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      forever begin
+        @(posedge pclk);
+        edges++;
+        apb_end_time = $realtime;
+        if (!presetn) begin
+          aborted = 1;
+          break;
+        end
+        if (apb_pready === 1'b1) begin
+          rdata = apb_prdata;
+          slverr = apb_pslverr;
+          break;
+        end
+        if (apb_pready !== 1'b0) fail($sformatf("apb_pready unknown in access to %03h", address));
+        if (edges > APB_TIMEOUT) fail($sformatf("APB %s of %03h did not end within %0d pclk cycles",
+                                                access_kind(write), address, APB_TIMEOUT));
+      end
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_accesses++;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit slverr);
+    int edges;
+    bit aborted;
+    apb_transfer(0, address, '0, data, slverr, edges, aborted);
+    if (aborted) fail($sformatf("APB read of %03h aborted by presetn", address));
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data, output bit slverr);
+    logic [31:0] unused;
+    int edges;
+    bit aborted;
+    apb_transfer(1, address, data, unused, slverr, edges, aborted);
+    if (aborted) fail($sformatf("APB write of %03h aborted by presetn", address));
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    bit slverr;
+    apb_read(address, data, slverr);
+    if (slverr || data !== value)
+      fail($sformatf("read %s (%03h): expected %h, got %h pslverr %b", name, address, value, data, slverr));
+  endtask
+
+  task automatic expect_error_response(input bit write, input logic [11:0] address, input string name);
+    logic [31:0] data;
+    bit slverr;
+    if (write) apb_write(address, rng.next(), slverr);
+    else apb_read(address, data, slverr);
+    if (!slverr) fail($sformatf("%s of %s (%03h) must end with pslverr", access_kind(write), name, address));
+    if (!write && data !== 32'h0) fail($sformatf("read of %s (%03h) with pslverr returned %h, not 0", name, address, data));
+  endtask
+
+  // Retried while the core is still leaving reset
+  task automatic read_after_reset(input logic [11:0] address, output logic [31:0] data);
+    bit slverr;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      apb_read(address, data, slverr);
+      if (!slverr) return;
+    end
+    fail($sformatf("read of %03h still ends with pslverr 40 accesses after reset", address));
+  endtask
+
+  function automatic logic [11:0] price_address(int index);
+    return 12'h400 + 12'(4 * index);
+  endfunction
+
+  task automatic price_write(input int index, input logic [31:0] value);
+    bit slverr;
+    apb_write(price_address(index), value, slverr);
+    if (slverr) fail($sformatf("write of PRICE[%0d] ended with pslverr", index));
+    model.tables.write_entry(index, value[11:0]);
+  endtask
+
+  task automatic price_check(input int index);
+    expect_read(price_address(index), {20'h0, model.tables.read_entry(index)}, $sformatf("PRICE[%0d]", index));
+  endtask
+
+  // Run control
+  function automatic bit traffic_idle();
+    return pending.size() == 0 && !page_open && expected.size() == 0;
+  endfunction
+
+  function automatic longint outstanding_budget();
+    longint budget = 20000;
+    foreach (pending[i]) budget += 100 * pending[i].bytes.size() + 5000;
+    foreach (expected[i]) budget += 100 * expected[i].bytes.size() + 5000;
+    return budget;
+  endfunction
+
+  task automatic drain(input string where);
+    longint limit = cycle + outstanding_budget();
+    while (!traffic_idle()) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        string state = "";
+        foreach (expected[i])
+          state = {state, $sformatf(" page %0d (%s) beats %0d of %0d, input %s;", expected[i].id, expected[i].name,
+                                    expected[i].received, expected[i].expect_data.size(),
+                                    expected[i].input_done ? "done" : "open")};
+        fail($sformatf("drain %s: pages still open after the time allowed:%s %0d not started", where, state,
+                       pending.size()));
+      end
+    end
+    repeat (300) @(posedge clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic assert_core_reset();
+    @(negedge clk);
+    #0.1;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_pulse(input realtime width);
+    assert_core_reset();
+    #(width);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse(input realtime width);
+    @(posedge pclk);
+    #1.0;
+    presetn = 1'b0;
+    apb_resets++;
+    #(width);
+    presetn = 1'b1;
+  endtask
+
+  task automatic check_idle_registers(input string where);
+    logic [31:0] data;
+    read_after_reset(12'h008, data);
+    if (data !== 32'h0) fail($sformatf("%s: STATUS %h, expected 0 when idle", where, data));
+    expect_read(12'h010, pages_since_reset, {where, ": PAGES"});
+    expect_read(12'h00C, {30'h0, error_expect}, {where, ": ERROR"});
+  endtask
+
+  task automatic check_busy(input string where);
+    logic [31:0] data;
+    bit slverr;
+    apb_read(12'h008, data, slverr);
+    if (slverr || data !== 32'h1) fail($sformatf("%s: STATUS %h pslverr %b, expected busy", where, data, slverr));
+  endtask
+
+  // Throughput workload
+  task automatic run_workload();
+    longint cycles;
+    watchdog_cycles = 2_000_000;
+    enqueue_bytes("text-like", text_page());
+    enqueue_bytes("record-like", record_page());
+    enqueue_bytes("repetitive", repetitive_page());
+    enqueue_bytes("incompressible", incompressible_page());
+    drain("workload");
+    cycles = last_close_cycle - first_accept_cycle;
+    $display("workload: %0d cycles for 32768 positions", cycles);
+    $display("FIGURE cycles_per_position %0.2f", real'(cycles) / 32768.0);
+    check_idle_registers("workload");
+  endtask
+
+  // Random pages, with short pages right after full ones
+  task automatic run_random();
+    bytes_t full;
+    bytes_t second;
+    watchdog_cycles = 2_000_000;
+    valid_gap_percent = 5;
+    ready_percent = 90;
+
+    full = mixed_bytes(rng, 8192);
+    enqueue_bytes("mixed 8 KB", full);
+    enqueue_bytes("1 beat after 8 KB", slice_bytes(full, 0, 32));
+    second = join_bytes(noise_bytes(rng, 2048, 256), mixed_bytes(rng, 6144));
+    enqueue_bytes("mixed 8 KB with random head", second);
+    enqueue_bytes("1 KB after 8 KB", slice_bytes(second, 3000, 1024));
+
+    for (int i = 0; i < 8; i++) begin
+      int length;
+      case (rng.below(5))
+        0: length = rng.between(1, 31);
+        1: length = 32 * rng.between(1, 40);
+        2: length = 2 * rng.between(20, 800) + 1;
+        3: length = rng.between(33, 1200);
+        default: length = 1024;
+      endcase
+      enqueue_bytes($sformatf("random %0d bytes", length), mixed_bytes(rng, length));
+    end
+    enqueue_bytes("4 bytes", noise_bytes(rng, 4, 256));
+    drain("random");
+    check_idle_registers("random");
+  endtask
+
+  // Empty, tiny, full, oversize pages and keep patterns
+  task automatic run_edges();
+    logic [31:0] keeps[$];
+    bytes_t source;
+    watchdog_cycles = 1_500_000;
+
+    enqueue_bytes("empty", repeat_bytes(0, 0));
+    for (int length = 1; length <= 4; length++)
+      enqueue_bytes($sformatf("%0d bytes", length), noise_bytes(rng, length, 256));
+    enqueue_bytes("empty after short", repeat_bytes(0, 0));
+    enqueue_bytes("empty twice", repeat_bytes(0, 0));
+    enqueue_bytes("5 bytes", noise_bytes(rng, 5, 4));
+    enqueue_bytes("exactly 8192 bytes", repetitive_page());
+    keeps = {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'h0000_0000};
+    enqueue(page_from_keeps("last beat keep 0 after data", noise_bytes(rng, 96, 256), keeps));
+    drain("legal pages");
+    check_idle_registers("legal pages");
+
+    // Oversize
+    source = join_bytes(rotate_bytes(repetitive_page(), 40), noise_bytes(rng, 1408, 256));
+    keeps.delete();
+    for (int b = 0; b < 299; b++) keeps.push_back(32'hFFFF_FFFF);
+    keeps.push_back(32'h0000_FFFF);
+    enqueue(page_from_keeps("oversize 300 beats", source, keeps));
+    enqueue_bytes("after oversize", mixed_bytes(rng, 300));
+    drain("oversize");
+    check_idle_registers("oversize");
+    expect_write_error(32'h0, 2'b01, "write 0 to ERROR");
+    expect_write_error(32'h2, 2'b01, "write KEEP to ERROR with KEEP clear");
+
+    // Oversize with a long discard tail, so the search ends before tlast
+    keeps.delete();
+    for (int b = 0; b < 2600; b++) keeps.push_back(32'hFFFF_FFFF);
+    keeps.push_back(32'h0000_0003);
+    enqueue(page_from_keeps("oversize, search done in discard", repeat_bytes(8'h00, 8192), keeps));
+    enqueue_bytes("after long discard", mixed_bytes(rng, 200));
+    drain("long discard");
+    check_idle_registers("long discard");
+
+    // Keep patterns that break the rules
+    keeps = {32'hFFFF_FFFF, 32'h0000_FFFF, 32'h0000_0007};
+    enqueue(page_from_keeps("short middle keep", noise_bytes(rng, 96, 256), keeps));
+    keeps = {32'hFFFF_FFFF, 32'h0000_00F7};
+    enqueue(page_from_keeps("gap in last keep", noise_bytes(rng, 64, 256), keeps));
+    keeps = {32'h0000_0000, 32'h0000_0001};
+    enqueue(page_from_keeps("first beat keep 0", noise_bytes(rng, 64, 256), keeps));
+    keeps = {32'h8000_0000};
+    enqueue(page_from_keeps("last keep top byte only", noise_bytes(rng, 32, 256), keeps));
+    keeps = {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFE};
+    enqueue(page_from_keeps("last keep without byte 0", noise_bytes(rng, 96, 256), keeps));
+    drain("keep errors");
+    check_idle_registers("keep errors");
+    expect_write_error(32'h1, 2'b10, "clear OVERSIZE");
+    expect_write_error(32'hFFFF_FFFE, 2'b00, "clear KEEP");
+
+    // Oversize, a bad keep in a discarded beat, ended by a keep-0 beat
+    keeps.delete();
+    for (int b = 0; b < 256; b++) keeps.push_back(32'hFFFF_FFFF);
+    keeps.push_back(32'h00FF_00FF);
+    keeps.push_back(32'h0000_0000);
+    enqueue(page_from_keeps("258 beats, bad keep in discard", join_bytes(rotate_bytes(repetitive_page(), 13),
+                                                                        noise_bytes(rng, 64, 256)), keeps));
+    drain("258 beats");
+    check_idle_registers("258 beats");
+    expect_write_error(32'h3, 2'b00, "clear both");
+    enqueue_bytes("1 byte at end", noise_bytes(rng, 1, 256));
+    drain("edges");
+    check_idle_registers("edges");
+  endtask
+
+  task automatic expect_write_error(input logic [31:0] value, input logic [1:0] after, input string name);
+    bit slverr;
+    apb_write(12'h00C, value, slverr);
+    if (slverr) fail($sformatf("%s: pslverr", name));
+    error_expect = after;
+    expect_read(12'h00C, {30'h0, after}, name);
+  endtask
+
+  // Backpressure on both streams
+  task automatic run_backpressure();
+    bytes_t body;
+    watchdog_cycles = 2_000_000;
+    valid_gap_percent = 30;
+    ready_percent = 45;
+    stall_chance_permille = 4;
+
+    for (int i = 0; i < 5; i++) begin
+      int length = rng.between(20, 1500);
+      enqueue_bytes($sformatf("mixed %0d bytes", length), mixed_bytes(rng, length));
+    end
+    drain("mixed pages");
+
+    // Back-to-back full pages ending in literals, tokens held back
+    valid_gap_percent = 0;
+    ready_percent = 25;
+    for (int i = 0; i < 2; i++) begin
+      body = slice_bytes(repetitive_page(), 40 * i, 6656);
+      enqueue_bytes($sformatf("8 KB incompressible tail %0d", i), join_bytes(body, noise_bytes(rng, 1536, 256)));
+    end
+    enqueue_bytes("short after tails", mixed_bytes(rng, 200));
+    drain("incompressible tails");
+    check_idle_registers("backpressure");
+  endtask
+
+  // Matches: taken, to the page end, runs, relinking, depth cap
+  function automatic bytes_t runs_bytes(int length);
+    bytes_t page = new[length];
+    int filled = 0;
+    while (filled < length - 400) begin
+      byte unsigned value;
+      int span = rng.between(5, 63);
+      case (rng.below(4))
+        0: value = 8'h20;
+        1: value = 8'h00;
+        default: value = 8'(rng.below(256));
+      endcase
+      for (int k = 0; k < span && filled < length - 400; k++) page[filled++] = value;
+      span = rng.between(1, 12);
+      for (int k = 0; k < span && filled < length - 400; k++) page[filled++] = 8'(rng.below(256));
+    end
+    while (filled < length) page[filled++] = 8'h00;
+    return page;
+  endfunction
+
+  // Strings sharing a four-byte prefix, so their descents meet nodes on both sides
+  function automatic bytes_t prefix_records(int keys[$], byte unsigned prefix);
+    bytes_t page = new[6 * keys.size()];
+    foreach (keys[i]) begin
+      for (int k = 0; k < 4; k++) page[6*i + k] = prefix;
+      page[6*i + 4] = 8'(keys[i]);
+      page[6*i + 5] = 8'h2E;
+    end
+    return page;
+  endfunction
+
+  function automatic bytes_t both_sides_bytes();
+    bytes_t page = new[0];
+    for (int group = 0; group < 12; group++) begin
+      bytes_t head = noise_bytes(rng, rng.between(3, 30), 256);
+      bytes_t word = new[10];
+      int base = rng.between(1, 200);
+      int order[3];
+      order = '{base + 2, base, base + 1};
+      for (int k = 0; k < 3; k++) begin
+        for (int j = 0; j < 4; j++) word[j] = 8'("a" + group);
+        word[4] = 8'(order[k]);
+        for (int j = 5; j < 10; j++) word[j] = 8'(rng.below(256));
+        page = join_bytes(page, join_bytes(noise_bytes(rng, rng.between(2, 9), 256), word));
+      end
+      page = join_bytes(page, head);
+    end
+    return page;
+  endfunction
+
+  // Strings under one prefix, a long one that sorts among them, a taken copy
+  // of it, then copies of the others that can only be found below the taken
+  // node. With a smaller string inserted between the long one and its copy,
+  // the match is taken at depth 2 and a pending node other than p takes the
+  // candidate's subtree.
+  function automatic bytes_t prefixed(byte unsigned prefix, byte unsigned key, int length);
+    bytes_t text = join_bytes(repeat_bytes(prefix, 4), noise_bytes(rng, length, 256));
+    text[4] = key;
+    return text;
+  endfunction
+
+  function automatic bytes_t subtree_group(byte unsigned prefix, bit deep);
+    bytes_t low = prefixed(prefix, 8'h20, 40);
+    bytes_t high = prefixed(prefix, 8'hE0, 40);
+    bytes_t middle = prefixed(prefix, 8'h78, 40);
+    bytes_t long_string = prefixed(prefix, 8'h80, 100);
+    bytes_t smaller = prefixed(prefix, 8'h70, 40);
+    bytes_t page = noise_bytes(rng, 100, 256);
+    page = join_bytes(page, join_bytes(low, noise_bytes(rng, 150, 256)));
+    page = join_bytes(page, join_bytes(high, noise_bytes(rng, 150, 256)));
+    page = join_bytes(page, join_bytes(middle, noise_bytes(rng, 150, 256)));
+    page = join_bytes(page, join_bytes(long_string, noise_bytes(rng, 100, 256)));
+    if (deep) page = join_bytes(page, join_bytes(smaller, noise_bytes(rng, 100, 256)));
+    page = join_bytes(page, join_bytes(long_string, noise_bytes(rng, 200, 256)));
+    page = join_bytes(page, join_bytes(low, noise_bytes(rng, 50, 256)));
+    page = join_bytes(page, join_bytes(high, noise_bytes(rng, 50, 256)));
+    page = join_bytes(page, join_bytes(middle, noise_bytes(rng, 50, 256)));
+    if (deep) page = join_bytes(page, join_bytes(smaller, noise_bytes(rng, 20, 256)));
+    return page;
+  endfunction
+
+  function automatic bytes_t subtree_bytes();
+    return join_bytes(subtree_group(8'h51, 0), subtree_group(8'h52, 1));
+  endfunction
+
+  task automatic run_matches();
+    bytes_t data;
+    page_job zero_page;
+    page_job end_page;
+    page_job short_end_page;
+    page_job subtree_page;
+    page_job cap_page;
+    int keys[$];
+    watchdog_cycles = 2_000_000;
+    valid_gap_percent = 10;
+    ready_percent = 80;
+
+    zero_page = page_from_bytes("all zero 8 KB", repeat_bytes(8'h00, 8192), rng);
+    enqueue(zero_page);
+    data = noise_bytes(rng, 1500, 256);
+    end_page = page_from_bytes("taken match to page end", join_bytes(data, slice_bytes(data, 200, 300)), rng);
+    enqueue(end_page);
+    short_end_page = page_from_bytes("equal to page end, short", join_bytes(data, slice_bytes(data, 700, 40)), rng);
+    enqueue(short_end_page);
+    enqueue_bytes("64-byte match to page end", join_bytes(data, slice_bytes(data, 100, 64)));
+    enqueue_bytes("runs and zero padding", runs_bytes(3000));
+    enqueue_bytes("candidates on both sides", both_sides_bytes());
+    subtree_page = page_from_bytes("taken match keeps subtree", subtree_bytes(), rng);
+    enqueue(subtree_page);
+    enqueue_bytes("mixed with long copies", mixed_bytes(rng, 2500));
+
+    // Keys zigzag outwards from the last one, so its descent reaches depth 16
+    // with a pending node on each side.
+    keys = {76, 78, 75, 79, 74, 80, 73, 81, 72, 82, 71, 83, 70, 84, 69, 85, 68, 86, 77};
+    cap_page = page_from_bytes("depth cap", join_bytes(noise_bytes(rng, 64, 256), prefix_records(keys, 8'h23)), rng);
+    enqueue(cap_page);
+    drain("matches");
+
+    // The directed pages must reach the cases they are written for.
+    if (!zero_page.ends_taken || !end_page.ends_taken)
+      fail("a page written to end in a taken match does not, in the model");
+    if (short_end_page.equal_to_end_ends == 0) fail("short equal-to-end page has no such end, in the model");
+    if (subtree_page.taken_matches < 2) fail("subtree page has fewer than two taken matches, in the model");
+    if (cap_page.depth_cap_four_writes == 0)
+      fail("depth cap page has no depth-16 end with four node writes, in the model");
+    $display("matches: depth cap page has %0d depth-16 ends, %0d with four node writes",
+             cap_page.depth_cap_ends, cap_page.depth_cap_four_writes);
+    check_idle_registers("matches");
+  endtask
+
+  // Price tables and registers
+  task automatic run_apb();
+    logic [31:0] data;
+    bit slverr;
+    bytes_t text;
+    watchdog_cycles = 2_000_000;
+    text = text_page();
+
+    // Registers at rest
+    expect_read(12'h000, ID_VALUE, "ID");
+    expect_read(12'h003, ID_VALUE, "ID with paddr[1:0] set");
+    apb_read(12'h004, data, slverr);
+    if (slverr || data[31:4] != 0 || data[3:0] < 2 || data[3:0] > 8)
+      fail($sformatf("PARAM %h pslverr %b: price lanes must be 2 to 8", data, slverr));
+    check_idle_registers("apb start");
+    expect_error_response(1, 12'h000, "ID");
+    expect_error_response(1, 12'h004, "PARAM");
+    expect_error_response(1, 12'h008, "STATUS");
+    expect_error_response(1, 12'h010, "PAGES");
+    expect_read(12'h000, ID_VALUE, "ID after write");
+    expect_read(12'h004, data, "PARAM after write");
+    foreach (unmapped_addresses[i]) begin
+      expect_error_response(0, unmapped_addresses[i], "unmapped address");
+      expect_error_response(1, unmapped_addresses[i], "unmapped address");
+    end
+    for (int i = 0; i < PRICE_ENTRIES; i++) price_check(i);
+
+    // Random tables, then traffic
+    for (int i = 0; i < PRICE_ENTRIES; i++) price_write(i, rng.next());
+    for (int i = 0; i < PRICE_ENTRIES; i += 7) price_check(i);
+    enqueue_bytes("text with random prices", slice_bytes(text, 0, 3000));
+    enqueue_bytes("records with random prices", slice_bytes(record_page(), 1000, 1500));
+    enqueue_bytes("mixed with random prices", mixed_bytes(rng, 1200));
+    while (!(expected.size() > 0 && expected[0].input_done)) @(posedge clk);
+    check_busy("page in search");
+
+    // Reads, and writes of the values in force, while pages run
+    for (int i = 0; i < 60; i++) begin
+      int index = rng.below(PRICE_ENTRIES);
+      if (rng.percent(50)) price_check(index);
+      else price_write(index, {rng.next() & 32'hFFFF_F000} | model.tables.read_entry(index));
+    end
+    drain("random prices");
+    check_idle_registers("random prices");
+
+    // Every entry at its largest value
+    for (int i = 0; i < PRICE_ENTRIES; i++) price_write(i, 32'hFFFF_FFFF);
+    price_check(0);
+    price_check(PRICE_ENTRIES - 1);
+    enqueue_bytes("text at price 4095", slice_bytes(text, 4000, 1400));
+    enqueue_bytes("random at price 4095", noise_bytes(rng, 600, 256));
+    drain("price 4095");
+
+    // Back to defaults by writing them
+    for (int i = 0; i < PRICE_ENTRIES; i++) begin
+      logic [11:0] value = (i < 256) ? 12'd128 : (i < 317) ? 12'(48 + 2 * (i - 256)) : 12'd96;
+      price_write(i, value);
+    end
+    enqueue_bytes("text at default prices", slice_bytes(text, 6000, 800));
+    drain("apb");
+    check_idle_registers("apb");
+  endtask
+
+  // Core reset in mid-traffic, and during each cycle of an APB access
+  task automatic run_reset_core();
+    logic [31:0] data;
+    bit slverr;
+    int edges;
+    bit aborted;
+    int write_edges;
+    int read_edges;
+    page_job page;
+    bytes_t text;
+    watchdog_cycles = 2_000_000;
+    text = text_page();
+
+    // Token port stalled with m_tok_valid high
+    ready_hold_low = 1;
+    enqueue_bytes("stalled at reset", slice_bytes(text, 0, 1500));
+    wait (m_tok_valid === 1'b1);
+    wait_cycles(60);
+    dma_hold = 1;
+    core_reset_pulse(RESET_MIN);
+    first_cycle_access_after_core_reset();
+    wait_cycles(300);
+    if (m_tok_valid !== 1'b0) fail("m_tok_valid high after a reset taken with the token port stalled");
+    ready_hold_low = 0;
+    dma_hold = 0;
+    drain("stalled reset");
+    check_idle_registers("stalled reset");
+
+    // During page input, with the previous page's tokens leaving
+    ready_percent = 30;
+    valid_gap_percent = 20;
+    enqueue_bytes("leaving at input reset", slice_bytes(text, 2000, 1000));
+    enqueue_bytes("input at reset", mixed_bytes(rng, 3000));
+    while (!(page_open && driving.name == "input at reset" && beat_index > 40)) @(posedge clk);
+    $display("reset_core: reset at beat %0d of the loading page, %0d beats of the page before it out, %0d pages open",
+             beat_index, expected.size() > 1 ? expected[0].received : -1, expected.size());
+    core_reset_pulse(RESET_MIN + real'(rng.below(30)));
+    first_cycle_access_after_core_reset();
+    drain("input reset");
+
+    // While tokens leave, input idle
+    ready_percent = 50;
+    valid_gap_percent = 0;
+    enqueue_bytes("tokens at reset", slice_bytes(text, 5000, 1200));
+    while (!(expected.size() == 1 && expected[0].input_done && expected[0].received > 20)) @(posedge clk);
+    core_reset_pulse(RESET_MIN);
+    first_cycle_access_after_core_reset();
+    drain("token reset");
+    check_idle_registers("token reset");
+
+    // Core reset in each cycle of an APB write and read
+    ready_percent = 100;
+    apb_transfer(1, price_address(5), 32'h0000_0ABC, data, slverr, write_edges, aborted);
+    if (slverr) fail("PRICE[5] write ended with pslverr");
+    model.tables.write_entry(5, 12'hABC);
+    price_check(5);
+    apb_transfer(0, price_address(9), '0, data, slverr, read_edges, aborted);
+    $display("reset_core: undisturbed write %0d and read %0d pclk edges", write_edges, read_edges);
+    for (int phase = 0; phase < write_edges; phase++) reset_in_apb_access(1, phase, write_edges);
+    for (int phase = 0; phase < read_edges; phase++) reset_in_apb_access(0, phase, read_edges);
+
+    enqueue_bytes("after APB resets", slice_bytes(text, 7000, 600));
+    drain("reset_core");
+    check_idle_registers("reset_core");
+  endtask
+
+  // An access made in the first pclk cycle after the reset ends sees the
+  // core either still in reset (pslverr, no effect) or out of it.
+  task automatic first_cycle_access_after_core_reset();
+    logic [31:0] data;
+    bit slverr;
+    bit was_held = dma_hold;
+    dma_hold = 1;
+    apb_read(12'h000, data, slverr);
+    if (slverr ? data !== 32'h0 : data !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after reset gave %h with pslverr %b", data, slverr));
+    apb_write(price_address(300), 32'h0000_0777, slverr);
+    read_after_reset(price_address(300), data);
+    if (data !== (slverr ? 32'd136 : 32'h777))
+      fail($sformatf("PRICE[300] after a write in reset release (pslverr %b): read %h", slverr, data));
+    if (!slverr) price_write(300, 32'd136);
+    dma_hold = was_held;
+  endtask
+
+  // rst_n falls in cycle 'phase' of the access. The pclk side can act only
+  // on a sampled copy of the asynchronous reset, so the edge right after the
+  // fall may still give the normal response. The access must end by the edge
+  // after that, and from then on only with pslverr. A write leaves no trace.
+  task automatic reset_in_apb_access(input bit write, input int phase, input int normal_edges);
+    logic [31:0] data;
+    bit slverr;
+    int edges;
+    bit aborted;
+    realtime reset_time;
+    int edges_after_reset;
+    fork
+      apb_transfer(write, write ? price_address(17) : 12'h000, 32'h0000_0555, data, slverr, edges, aborted);
+      begin
+        @(negedge pclk);
+        if (phase == 0) begin
+          #0.3;
+        end else begin
+          repeat (phase) @(posedge pclk);
+          #0.9;
+        end
+        @(negedge clk);
+        #0.1;
+        rst_n = 1'b0;
+        reset_time = $realtime;
+      end
+    join
+    edges_after_reset = int'($floor((apb_end_time - reset_time) / PCLK_PERIOD)) + 1;
+    if (apb_end_time < reset_time) begin
+      if (phase < normal_edges - 2)
+        fail($sformatf("APB %s ended after %0d edges, before the core reset in its cycle %0d",
+                       access_kind(write), edges, phase));
+      $display("reset_core: APB %s ended before the reset in its cycle %0d", access_kind(write), phase);
+    end else if (edges_after_reset > 2 || (edges_after_reset == 2 && !slverr) || (!write && slverr && data !== 32'h0)) begin
+      fail($sformatf("core reset in cycle %0d of an APB %s: ended %0d pclk edges after the reset with pslverr %b, read data %h, expected pslverr by the second edge, data 0",
+                     phase, access_kind(write), edges_after_reset, slverr, data));
+    end
+    #(RESET_MIN);
+    rst_n = 1'b1;
+    read_after_reset(price_address(17), data);
+    if (data !== 32'd128) fail($sformatf("PRICE[17] reads %h after a write cut by reset in cycle %0d", data, phase));
+  endtask
+
+  // APB reset alone, and both resets at their minimum length
+  task automatic run_reset_apb();
+    logic [31:0] data;
+    bit slverr;
+    int edges;
+    bit aborted;
+    bytes_t text;
+    watchdog_cycles = 2_000_000;
+    text = text_page();
+
+    ready_percent = 60;
+    valid_gap_percent = 10;
+    enqueue_bytes("running at APB reset", slice_bytes(text, 0, 2500));
+    enqueue_bytes("loading at APB reset", mixed_bytes(rng, 1500));
+    while (!(expected.size() > 0 && expected[0].input_done)) @(posedge clk);
+    for (int round = 0; round < 3; round++) begin
+      int delay = rng.between(0, 3);
+      fork
+        apb_transfer(round == 2, round == 2 ? price_address(40) : 12'h008, 32'd128, data, slverr, edges, aborted);
+        begin
+          @(negedge pclk);
+          repeat (delay) @(posedge pclk);
+          apb_reset_pulse(RESET_MIN + real'(rng.below(20)));
+        end
+      join
+      expect_read(12'h000, ID_VALUE, "ID in the first cycle after APB reset");
+      price_check(40);
+      wait_cycles(rng.between(200, 2000));
+    end
+
+    // APB reset while a PRICE write waits for the chunk being priced. A
+    // write normally ends within a few pclk cycles, so one still open after
+    // twelve is waiting.
+    enqueue_bytes("priced at APB reset", slice_bytes(text, 3000, 4000));
+    while (!(expected.size() > 0 && expected[0].input_done)) @(posedge clk);
+    begin
+      bit hit = 0;
+      for (int attempt = 0; attempt < 400 && !hit; attempt++) begin
+        int index = rng.below(PRICE_ENTRIES);
+        fork
+          apb_transfer(1, price_address(index), {20'h0, model.tables.read_entry(index)}, data, slverr, edges, aborted);
+          begin
+            @(negedge pclk);
+            repeat (12) @(posedge pclk);
+            if (apb_psel) begin
+              hit = 1;
+              apb_reset_pulse(RESET_MIN);
+            end
+          end
+        join
+        if (!aborted && slverr) fail($sformatf("PRICE[%0d] write during traffic ended with pslverr", index));
+      end
+      if (!hit) fail("no PRICE write was seen waiting for a chunk in 400 attempts");
+      $display("reset_apb: APB reset during a waiting PRICE write");
+    end
+    expect_read(12'h000, ID_VALUE, "ID after an APB reset during a waiting write");
+    for (int i = 0; i < 5; i++) price_check(rng.below(PRICE_ENTRIES));
+    drain("APB reset");
+    check_idle_registers("APB reset");
+
+    // Both resets together from a random state
+    for (int round = 0; round < 3; round++) begin
+      valid_gap_percent = rng.below(40);
+      ready_percent = rng.between(30, 100);
+      if (round == 1) for (int i = 0; i < 5; i++) price_write(rng.below(PRICE_ENTRIES), rng.next());
+      enqueue_bytes($sformatf("random state %0d", round), mixed_bytes(rng, rng.between(200, 2500)));
+      enqueue_bytes($sformatf("random state %0d next", round), mixed_bytes(rng, rng.between(20, 1000)));
+      wait_cycles(rng.between(100, 20000));
+      @(negedge clk);
+      #0.1;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      apb_resets++;
+      #(RESET_MIN);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      apb_read(12'h000, data, slverr);
+      if (slverr ? data !== 32'h0 : data !== ID_VALUE)
+        fail($sformatf("ID read in the first cycle after both resets gave %h with pslverr %b", data, slverr));
+      read_after_reset(12'h000, data);
+      if (data !== ID_VALUE) fail($sformatf("ID after both resets: %h", data));
+      price_check(rng.below(PRICE_ENTRIES));
+      drain($sformatf("both resets %0d", round));
+      check_idle_registers($sformatf("both resets %0d", round));
+    end
+  endtask
+
+  // Main
+  initial begin
+    int seed;
+    seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      $display("usage: +test=workload|random|edges|backpressure|matches|apb|reset_core|reset_apb [+seed=N]");
+      fail("no +test given");
+    end
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    model = new();
+    $display("hyrrokkin_lz_tb: test %s seed %0d", test_name, seed);
+
+    // Both resets fall just after time 0, so the synchronizers clear on the
+    // edge and not only at the first clock edge.
+    #0.05;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(RESET_MIN + 4.0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_cycles(20);
+    outputs_defined = 1;
+
+    case (test_name)
+      "workload":     run_workload();
+      "random":       run_random();
+      "edges":        run_edges();
+      "backpressure": run_backpressure();
+      "matches":      run_matches();
+      "apb":          run_apb();
+      "reset_core":   run_reset_core();
+      "reset_apb":    run_reset_apb();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (tokens_compared == 0 || pages_closed == 0) fail("no token was compared");
+    summary();
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

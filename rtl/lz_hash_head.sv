@@ -52,9 +52,15 @@ module lz_hash_head (
   assign hash = {2'b00, byte0} ^ {byte1, 2'b00} ^ {1'b0, byte2, 1'b0} ^ {byte3[4:0], 2'b00, byte3[7:5]};
 
   // Write-back word
+  // The slot is picked by comparison rather than by a variable part-select,
+  // which some tools turn into shifts with negative offsets.
   always_comb begin
     word_new = word_q;
-    word_new[16*slot_q +: 16] = {1'b1, 2'b00, insert_pos};
+    for (int k = 0; k < 4; k++) begin
+      if (slot_q == 2'(k)) begin
+        word_new[16*k +: 16] = {1'b1, 2'b00, insert_pos};
+      end
+    end
   end
 
   // Head table request
@@ -122,8 +128,16 @@ module lz_hash_head (
     end
   end
 
-  assign root_valid = word_q[16*slot_q + 15];
-  assign root_pos = word_q[16*slot_q +: 13];
+  always_comb begin
+    root_valid = 1'b0;
+    root_pos = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (slot_q == 2'(k)) begin
+        root_valid = word_q[16*k + 15];
+        root_pos = word_q[16*k +: 13];
+      end
+    end
+  end
 
   // Word-valid flops
   always_ff @(posedge clk) begin

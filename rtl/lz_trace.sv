@@ -212,7 +212,13 @@ module lz_trace
     if (accept && !to_output) begin
       pending_token <= token;
     end
-    if (accept && to_output) begin
+  end
+
+  // The beat register is reset so that no token output is unknown after reset
+  always_ff @(posedge trace_clk) begin
+    if (rst) begin
+      m_tok_data <= '0;
+    end else if (accept && to_output) begin
       if (pending) begin
         m_tok_data <= {has_token ? token : 32'd0, pending_token};
       end else begin

@@ -25,8 +25,9 @@ from a second review of the changed architecture.
      - high
      - 256 word-valid flops, cleared in one cycle at page start. A word with
        its flop clear reads as four empty roots.
-     - bench run edges (a 1-beat and a 1 KB page after a full page); netlist
-       simulation from random SRAM contents
+     - bench run random (a 1-beat and a 1 KB page after full pages);
+       netlist simulation from random SRAM contents (sign-off gatesim, not
+       yet run)
    * - R2
      - The trailing node writes of a descent had no cycle. In a run of
        spaces, position 501 reads root 500 before 500's write lands and
@@ -44,8 +45,8 @@ from a second review of the changed architecture.
      - high
      - Every clock gate's enable is forced on in reset. The minimum reset
        length covers the gate's latch and two edges.
-     - bench run resets (``rst_n`` alone with the token port stalled);
-       four-state simulation after reset
+     - bench run reset_core (``rst_n`` alone with the token port stalled);
+       four-state simulation after reset (``make xprop_sim``)
    * - R4
      - An all-zero page ends in a taken match to the page end, and an empty
        chunk opened at the page end left ``m_tok_last`` without a beat. A
@@ -53,16 +54,16 @@ from a second review of the changed architecture.
      - medium
      - No chunk opens at the page end. ``m_tok_last`` marks the beat with the
        final token, and an empty page gives one beat with keep 2'b00.
-     - bench run edges (all-zero page, empty page, page ending in a taken
-       match)
+     - bench runs edges (empty pages) and matches (all-zero page, pages
+       ending in a taken match and in a short equal compare)
    * - R5
      - An APB access during a core reset alone either holds ``apb_pready``
        low for the whole reset or returns cleared data as valid.
      - medium
      - The core reset is synchronized into ``pclk``. Such an access ends at
        once with ``apb_pslverr`` and no effect.
-     - bench run resets (read and write in each handshake phase with
-       ``rst_n`` alone)
+     - bench run reset_core (read and write with ``rst_n`` falling in each
+       cycle of the transfer)
    * - R6
      - The last two chunks of a page are priced and traced while the next
        page overwrites history rows 240 to 255, so their literal bytes are
@@ -70,8 +71,8 @@ from a second review of the changed architecture.
      - high
      - The literal byte travels in the match-list word and the choice word.
        Only the walker reads history.
-     - bench run backpressure (back-to-back full pages with incompressible
-       tails and token backpressure)
+     - bench runs backpressure (back-to-back pages with incompressible
+       tails and token backpressure) and random
    * - R7
      - p = "abcdf" meets root 50 = "abcde" and then 30 = "abcdg". The old
        relink wrote p's node with a left link that was never read, and node
@@ -96,7 +97,8 @@ from a second review of the changed architecture.
      - medium
      - Macro columns are the macro width plus 4 um, and logic columns take
        the rest of the frozen width.
-     - floorplan check in CI; first placed run and its picture
+     - floorplan check in CI (``make check_targets``); run r01 and its
+       picture
    * - R10
      - A clock tap at the register centroid (x about 210 um) gives a 614 um
        worst path and 317 to 379 ps of insertion against 350 ps.
@@ -111,21 +113,25 @@ from a second review of the changed architecture.
      - low
      - Bound of 170 um, capture and address registers at T0's face, nets to
        T1 to T3 on M6.
-     - placed timing report of the walker loop at the slow corner
+     - placed timing report of the walker loop at the slow corner (run
+       r01: every leg meets 1.111 ns with over 100 ps to spare)
    * - R12
      - Hold multiplexers for 4,116 table bits, or about four hold buffers on
        each of 1,698 macro input pins, push the total past 50,000 instances.
      - low
      - One clock gate per table entry. Macro clock pins about 40 ps above
        the register leaves.
-     - cell count by unit at the first synthesis; hold buffer count after the
-       first clock tree run
+     - cell count by unit at the first synthesis (run r01); hold buffer
+       count after the first clock tree run
    * - R13
      - A chunk cost bounded from its parts (1,048,320 for the all-literal
        path plus up to 8,366 for a match) does not fit 20 bits.
      - low
-     - Chunk costs are 21 bits.
-     - bench run edges (a chunk priced with every table entry at 4095)
+     - Chunk costs are 21 bits. A closer bound shows that no sum reaches
+       past 1,048,320, which fits 20 bits, so the bench cannot tell the two
+       widths apart. We keep 21 bits as margin.
+     - bench run apb (a chunk priced with every table entry at 4095,
+       compared with the model)
    * - S1
      - A core reset in mid-page is not seen by the DMA or the coder, since
        the streams mark only a page's end. The DMA's remaining beats splice
@@ -135,7 +141,8 @@ from a second review of the changed architecture.
      - A core reset also aborts the page in the DMA and the coder. The DMA
        restarts at the page's first beat, and the coder discards tokens not
        closed by ``m_tok_last``.
-     - bench run resets
+     - bench run reset_core (reset during page input and while tokens
+       leave, the page sent again and compared with the model)
    * - S2
      - A descent that ends at depth 16 needs four trailing node writes
        (S.right = c, c.right = null, G.left = null and p), where three were

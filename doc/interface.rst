@@ -154,7 +154,8 @@ A write to PRICE[i] is applied only between chunks. The price engine starts
 no chunk while a write waits, and a write waits while a chunk is priced, so
 every chunk is priced with one set of tables. ``apb_pready`` stays low until
 the write is applied, which takes at most one chunk's pricing time
-(256 x ceil(9 / PRICE_LANES) core cycles, 768 at four lanes) plus the bridge.
+(256 x max(ceil(8 / PRICE_LANES), 2) core cycles plus a few, 527 at four
+lanes) plus the bridge.
 A read of PRICE[i] is served at once.
 
 
@@ -186,10 +187,14 @@ changes                            the core cycle that serves it, never a torn
 APB access while the core is in    Ends in its first access cycle with
 reset                              ``apb_pready`` and ``apb_pslverr`` high, read
                                    data 0, no effect.
-Core reset asserted during an APB  Ends at once with ``apb_pslverr`` high and no
-access                             effect. A PRICE write that reached the table
-                                   is undone, since the reset restores the
-                                   defaults.
+Core reset asserted during an APB  Ends with ``apb_pslverr`` high and no effect
+access                             by the second ``pclk`` edge after ``rst_n``
+                                   falls, because the APB side samples the
+                                   asynchronous reset once. At the first edge
+                                   the access may still end normally, with data
+                                   read before the reset. A PRICE write that
+                                   reached the table is undone, since the reset
+                                   restores the defaults.
 APB reset during an access         The access ends. A write in flight may or may
                                    not have taken effect (order free).
 Beats of the next page while       Not accepted: ``s_axis_tready`` stays low until

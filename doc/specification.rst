@@ -57,8 +57,10 @@ byte of each position travels in its match-list word and its choice word, so
 the next page can be loaded while the last chunks of a page are still priced
 and traced.
 
-``PRICE_LANES`` is set in ``lz_pkg`` and may be 2 to 8. We plan 4, and the
-first synthesis fixes it at the value that comes nearest 50,000 instances.
+``PRICE_LANES`` is set in ``lz_pkg`` and may be 2 to 8. The first synthesis
+set it to 2, the value that comes nearest 50,000 instances (run r01 in
+``runs/``). Pricing then takes four cycles per position against about 13 for
+the search, so the lane count does not change the throughput.
 
 
 Page input
@@ -268,8 +270,8 @@ G.left = null, and p's own word. Other ends need three or fewer (a null end
 finds c's link already null, so c's word does not change).
 
 Up to four trailing writes are held, with their node addresses, in registers
-that the forwarding check covers. Each is written in a cycle in which its bank
-has no other access, normally the following position's hash and head cycles or
+that the forwarding check covers. Each is written in any cycle in which the
+node banks have no read, normally the following position's first cycles or
 cycles 1 to 3 of its steps. Every node read, of a root or of a link, compares
 its address with the held writes and takes the held word when one matches, so
 no node is read stale. The node banks and the held registers together must
@@ -417,9 +419,11 @@ choice[r] the token of the chosen candidate, a literal or a match (l', d_j).
 
 Candidate 2j+1 for j > 0 is never longer than len_j and may equal it. The
 numbering is fixed whatever ``PRICE_LANES`` is, so the result never depends on
-the lane count. Each lane prices one candidate a cycle, so a position takes
-ceil(9 / ``PRICE_LANES``) cycles, three at four lanes, or 768 cycles for a
-full chunk. Since l' < 64, the engine needs the 63 costs after r, held in a
+the lane count. The literal is priced in the cost recurrence itself, and each
+lane prices one of the eight match candidates a cycle, so a position takes
+max(ceil(8 / ``PRICE_LANES``), 2) cycles. The recurrence sets the floor of two
+cycles, which four lanes reach (527 cycles for a full chunk, 1,037 at two
+lanes). Since l' < 64, the engine needs the 63 costs after r, held in a
 window of 64.
 
 
@@ -691,8 +695,19 @@ APB slave and bridge                                    1,500
 synthesized total                                       about 37,000
 ======================================================= ================
 
-Scan, clock tree and repair add about 25%, which gives about 47,000 instances
-against the planned 50,000. The margin holds only with one clock gate per
+The first synthesis (run r01) counted 39,012 cells with every unit kept
+apart at four lanes: page input 859, history 8,775, hash and head 1,866, tree
+walker 3,530, match collector 1,457, price tables 8,253, each lane about
+1,900, cost window, minimum tree and price control 5,289, trace 711, APB slave
+and bridge 636. The history's rotator, byte compare and 64-byte window make it
+the largest unit, past the 6,000 planned for the whole search input side. Flat
+synthesis at two lanes gives 33,111 cells. Instances count every placed cell,
+taps and end caps included, and macros not. Placed with scan flops at two
+lanes, the design has 47,041 instances.
+
+Scan, clock tree and repair add about 25% to the synthesized count in the
+plan's estimate, which gives about 47,000 instances against the planned
+50,000. The margin holds only with one clock gate per
 table entry (a hold multiplexer per bit would add about 4,100 cells) and with
 no hold buffers on the macro inputs (about four per pin on 1,698 pins
 otherwise). The first synthesis counts cells by unit.
@@ -719,9 +734,9 @@ roots an 8 KB page gives about eight positions per tree on random data, so
 most descents are short, and repetitive data ends early on taken matches and
 skips the positions they cover.
 
-Pricing does not limit the rate over a page. A full chunk takes 768 cycles at four lanes
-(1,280 at two) against about 9,000 cycles for its search, and the trace needs
-at most 128 beats per chunk.
+Pricing does not limit the rate over a page. A full chunk takes 527 cycles at
+four lanes (1,037 at two) against about 3,000 to 9,000 cycles for its search,
+and the trace takes three cycles per token, at most 770 cycles per chunk.
 
 Sustained workload
 ------------------
@@ -780,30 +795,54 @@ Page input
 
 ``lz_page_in`` registers each beat at the west edge and writes it as one
 history row, counts L, and raises one-cycle pulses for KEEP and OVERSIZE to
-the bridge. *Pipeline as built: not yet recorded.*
+the bridge. The beat register loads in every cycle. In the accept cycle the
+history bank inputs are loaded, so the row is written one cycle later, and the
+byte count and tkeep check follow one cycle after that. The search starts once
+the last beat is counted. An oversize page is searched as soon as beat 256
+arrives, while its remaining beats are still accepted and dropped.
 
 History
 -------
 
 ``lz_history`` holds row r in bank r mod 4. A step reads two consecutive rows
 from two banks in cycle 0, selects them in cycle 1 and rotates them by
-c mod 32 in cycle 2. The unit keeps a 96-byte window of the current position.
-*Pipeline as built: not yet recorded.*
+c mod 32 in cycle 2. In cycle 0 the bank input registers drive the two
+banks, in cycle 1 both rows are captured through a 4:1 bank select, and in
+cycle 2 they are rotated and compared with the current bytes, one equal and one
+less-than bit per byte, into registers. A row outside the page reads as zero
+and is never read from its bank. The walker sends a precomputed fetch (first
+row, next row, their validity and the rotation) rather than a byte address, to
+keep the address arithmetic out of cycle 0. The window holds bytes p to p+63
+and shifts by one byte per position from a row-ahead register. After a taken
+match it is reloaded by two fetches.
 
 Hash and head
 -------------
 
 ``lz_hash_head`` computes h, reads the head word, forwards the root to the
-walker and writes p back. It owns the 256 word-valid flops. *Pipeline as
-built: not yet recorded.*
+walker and writes p back. It owns the 256 word-valid flops. A lookup reads
+the head word and captures it, cleared to zero if its valid flop is clear, and
+the root is ready three cycles after the request. The walker inserts p when
+p's descent starts and reads the word of p+1 during p's descent, so the next
+root is normally ready when the descent ends.
 
 Tree walker
 -----------
 
 ``lz_tree_walker`` runs the four-cycle step, holds p's word, the two pending
 nodes and up to four trailing writes with the forwarding check, and counts
-depth. It asserts that no node bank sees two requests in one cycle.
-*Pipeline as built: not yet recorded.*
+depth. It asserts that no node bank sees two requests in one cycle. A
+descent starts with one cycle that inserts p and issues the root's node read
+and history fetch. In each step, cycle 0 reads the node (checked against the
+held writes), cycle 1 captures the word, cycle 2 precomputes the fetch for the
+left, right and straight-on outcomes and the link compares, and cycle 3 runs a
+five-level tree over the compare bits, decides and issues the next read. An
+extension step takes five cycles. The held writes have four slots (relink,
+smaller owner, larger owner and p). Each is written in any cycle in which the
+node banks are idle, and all four are in the forwarding check. A descent
+starts only when at most three are held, so the depth-16 case with four writes
+waits one cycle. Outside its steps a position costs about 1.6 cycles on the
+sustained workload.
 
 Match collector
 ---------------
@@ -811,7 +850,10 @@ Match collector
 ``lz_match_collect`` keeps the last four reports, writes one match-list word
 per position into ``u_list0`` or ``u_list1``, closes chunks and offers the
 oldest full chunk to the price engine with its descriptor (count, taken
-match, last). *Pipeline as built: not yet recorded.*
+match, last). Reports shift into a four-entry list, and the word is written
+in the cycle after its position ends. A chunk closes on its 256th word, the
+page's last word, a taken match or an empty page. ``ml_valid`` rises one cycle
+after the close, since the last word is still being written in that cycle.
 
 Price engine and lanes
 ----------------------
@@ -819,27 +861,51 @@ Price engine and lanes
 ``lz_price_engine`` runs the backward pass with ``PRICE_LANES`` copies of
 ``lz_price_lane``, a 64-entry cost window and a minimum tree that applies the
 tie-break. It writes choices into ``u_choice0`` or ``u_choice1`` and sits
-behind a clock gate. *Pipeline as built: not yet recorded.*
+behind a clock gate. Positions go from the chunk end down to 0, one every
+max(ceil(8 / ``PRICE_LANES``), 2) cycles, and the eight match candidates of a
+position go to the lanes ``PRICE_LANES`` at a time. A lane has four stages: it
+cuts the length to the chunk end and drops it below 4, then computes the
+distance slot and extra bits and reads the length price, then reads the slot
+price and selects the end cost from the window, and finally adds them into a
+21-bit offer. A minimum tree, one level per cycle, compares the key {not
+valid, cost, inverted candidate number}, which gives the tie-break for any lane
+count, and an accumulator keeps the best match over the lane groups. The
+literal price is read about three cycles ahead. The recurrence then decides in
+one cycle per position: the literal wins if there is no valid match or if
+cost[r+1] is below the best match price minus the literal price. The lanes run
+a few positions ahead of the recurrence, so the window holds the 64 costs less
+those in flight. The 1,281-bit window shifts only once per position and sits
+behind its own clock gate (``u_window_gate``), which saves a hold multiplexer
+on every bit.
 
 Price tables
 ------------
 
 ``lz_price_tables`` holds 343 entries in flops, each behind its own clock
 gate, reset to the defaults. A write is applied only between chunks, and a
-read is answered at once. *Pipeline as built: not yet recorded.*
+read is answered at once. A waiting write (``write_pending``) holds the
+engine off its next chunk, and the tables apply it only while ``pricing`` is
+low. The engine's literal reads and the bridge's reads share one read path, so
+a bridge read can wait one cycle.
 
 Trace
 -----
 
 ``lz_trace`` walks a chunk's choices forward, appends the taken match, packs
 two tokens per beat and drives the token port. It sits behind a clock gate and
-pulses ``page_sent`` when a beat with ``m_tok_last`` is accepted. *Pipeline as
-built: not yet recorded.*
+pulses ``page_sent`` when a beat with ``m_tok_last`` is accepted. It takes
+three cycles per token and two per chunk, and holds a beat stable while
+``m_tok_ready`` is low.
 
 Register port
 -------------
 
 ``lz_apb_regs`` is the APB slave and the ``pclk`` half of the four-phase
 handshake. ``lz_apb_bridge`` holds the core half, the synchronizers, ID,
-PARAM, STATUS, ERROR and PAGES, and drives the table port. *Pipeline as built:
-not yet recorded.*
+PARAM, STATUS, ERROR and PAGES, and drives the table port. The request is
+synchronized into ``clk`` by ``u_apb_bridge/u_req_sync`` and the acknowledge
+into ``pclk`` by ``u_apb_bridge/u_ack_sync``. Address, write data and read
+data are held in registers without reset and are used only when the
+synchronized handshake says they are stable. The APB side samples the core's
+reset state once per ``pclk`` cycle into ``core_reset_seen`` and acts on that
+copy only.

@@ -133,6 +133,7 @@ equiv: $(LAYOUT_DIR)/$(EQUIV_STAGE).odb
 	  "$(RTL_FILES)" "$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" $(SYNTH_DIR)/stages)
 	$(call run_stage,equiv,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml)
 
+include flow/route.mk
 include flow/checks.mk
 
 versions:

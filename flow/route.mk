@@ -5,8 +5,9 @@ export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
 
 ROUTE_COMMON := flow/route_settings.tcl flow/scripts/route_common.tcl $(SDC_FILES)
 
-# Sign-off's parasitics, per corner, for the ECO; without them the ECO
-# extracts its own.
+# Sign-off's parasitics, one file a corner, for the ECO. Without them the
+# ECO extracts its own. They must come from a sign-off run on the routed stage
+# (ECO=0), which is the database that the ECO edits.
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 export ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 
@@ -26,7 +27,9 @@ $(eval $(call layout_stage,eco,11_eco,$(LAYOUT_DIR)/10_route_detail.odb $(ROUTE_
 
 # Final database: a copy of the last stage, under the names that sign-off reads
 FINAL_FILES := $(foreach ext,odb def v,$(LAYOUT_DIR)/final.$(ext))
-$(FINAL_FILES) &: $(LAYOUT_DIR)/$(FINAL_STAGE).odb
+$(eval $(call stamp_rule,final,$(LAYOUT_DIR)/$(FINAL_STAGE).odb,FINAL_STAGE))
+
+$(FINAL_FILES) &: $(STAMP_DIR)/final.hash $(LAYOUT_DIR)/$(FINAL_STAGE).odb
 	@for ext in odb def v; do cp $(LAYOUT_DIR)/$(FINAL_STAGE).$$ext $(LAYOUT_DIR)/final.$$ext; done
 	@echo "[final] $(FINAL_STAGE)"
 
@@ -55,11 +58,13 @@ gds: $(GDS_FILE)
 
 # Layout picture
 PICTURE := $(BUILD)/$(TOP).png
-PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
 
 $(PICTURE): $(LAYOUT_DIR)/final.def flow/scripts/picture.tcl
+	@rm -f $@
 	$(call run_stage,picture,PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ \
 	  $(PICTURE_TOOL) $(FLOW_DIR)/scripts/picture.tcl)
+	@test -s $@ || { echo "picture: $@ not written"; exit 1; }
 
 picture: $(PICTURE)
 

@@ -17,25 +17,33 @@ set clock_port clk
 set clock_gate_pattern ICG*
 set sram_clock_pin clk
 set clock_wire_layer M5
+set clock_latency_limit 350.0
+set clock_skew_limit 80.0
+
+# Tree below the tap
+# SLVT buffers keep the insertion delay under its limit with room to spare.
+# The whole tree is under 1% of the instances.
 set clock_tree_cells {
   BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 }
 set clock_tree_skew 50.0
+
+# Trunk
 set trunk_cell BUFx16f_ASAP7_75t_SL
-set trunk_spacing 90.0
+set trunk_spacing 135.0
 set trunk_layers M6-M7
 set trunk_ndr clock_trunk
 set trunk_edge_offset 1.5
+
+# SRAM clock pins
 set sram_clock_lead 40.0
 set sram_hang_reach 100.0
 set sram_hang_passes 6
+set sram_lead_tolerance 10.0
 # r c / 2 of an M5 clock wire after setRC.tcl, in ps per um squared
 set sram_wire_delay 0.0017
 set sram_wire_cost 0.05
-set sram_lead_tolerance 10.0
-set clock_latency_limit 350.0
-set clock_skew_limit 80.0
 
 # Repair after the tree
 set setup_margin 0.0
@@ -47,6 +55,12 @@ set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
 set route_congestion_iterations 100
 
 # Detailed route
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The placer fills beside each flavour with its own filler.
+set fill_cells [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
 set route_seed 1
 
+# ECO
+# Sign-off writes one SPEF a corner, named by its corners SS and FF.
+set signoff_spefs {slow SS.spef fast FF.spef}
+set eco_setup_margin 5.0
+set eco_hold_margin 5.0

@@ -70,7 +70,7 @@ proc trunk_point {distance} {
   return [list $tap_x [row_y [expr {$edge_y - ($distance - $east_leg)}]]]
 }
 
-# Buffers stand evenly along the path; one that falls on a macro slides
+# Buffers stand evenly along the path. One that falls on a macro slides
 # along it to the nearest free spot.
 set segments [expr {max(1, int(ceil($trunk_length / $trunk_spacing)))}]
 set spots [list [list $pin_x $edge_y]]
@@ -130,10 +130,12 @@ foreach inst $trunk_insts {
 }
 
 # Trunk routing rule
-# Double width and spacing on the trunk layers, and the trunk kept to them.
-# The tap net is short and left to the tree builder.
+# Double spacing on the trunk layers, and the trunk kept to them. The width
+# stays the least: the width tables of M6 and M7 go from 0.032 um straight to
+# 0.160 um, and the kit has no via for a wider wire, so the router writes a
+# double-width rule as taper. The tap net is short and left to the builder.
 set ndr_layers [string map {- :} $trunk_layers]
-create_ndr -name $trunk_ndr -width [list $ndr_layers *2] -spacing [list $ndr_layers *2]
+create_ndr -name $trunk_ndr -spacing [list $ndr_layers *2]
 foreach net [lrange $trunk_nets 0 end-1] {
   assign_ndr -ndr $trunk_ndr -net [$net getName]
   set_net_routing -layers $trunk_layers [get_nets [$net getName]]
@@ -155,9 +157,7 @@ set ::clock_tree_built 1
 read_mode_constraints func [dict get $mode_sdcs func]
 estimate_parasitics -placement
 
-# Ungated tree nets
-# Every net reached from the tap through buffers alone, with the arrival and
-# place of its driver.
+# Ungated tree nets, reached from the tap through buffers alone
 proc tree_nets {root} {
   set found {}
   set queue [list $root]
@@ -188,8 +188,8 @@ proc tree_nets {root} {
 # The builder gives each SRAM a leaf buffer of its own beside the clock pin,
 # balanced with the registers. That buffer's input is moved up the tree, to
 # the net that brings the pin closest to the mean register arrival less the
-# lead, so that the SRAMs' 50 ps hold is met without delay cells on their
-# inputs. Each pass corrects the choice by the arrival measured at the pin.
+# lead, so that the SRAMs' 50 ps hold needs few delay cells on their inputs.
+# Each pass corrects the choice by the arrival measured at the pin.
 set slow_scene func_slow
 
 proc mean_register_arrival {scene} {
@@ -255,7 +255,7 @@ for {set pass 1} {$pass <= $sram_hang_passes} {incr pass} {
   puts [format "SRAM clocks, pass %d: target %.1f ps, worst miss %.1f ps" $pass $target $worst]
   if {$best_worst eq {} || $worst < $best_worst} {
     set best_worst $worst
-    set best_nets [lmap entry $measured {[[lindex $entry 1] getNet]}]
+    set best_nets [lmap entry $measured {[lindex $entry 1] getNet}]
   }
   if {$worst <= $sram_lead_tolerance || $pass == $sram_hang_passes} {
     break
@@ -333,15 +333,10 @@ estimate_parasitics -placement
 set clock_file $report_dir/cts_clock.rpt
 set out [open $clock_file w]
 puts $out "Trunk: [llength $trunk_insts] buffers ($trunk_cell), [format %.1f $trunk_length] um from the clock pin to the tap at [format {%.2f %.2f} $tap_x $tap_y]"
-foreach inst $trunk_insts {
-  set box [$inst getBBox]
-  set line [format "  %-16s %8.2f %8.2f" [$inst getName] [microns [$box xMin]] [microns [$box yMin]]]
-  foreach scene [scenes_of_mode func] {
-    append line [format "  %s %6.1f ps" $scene [clock_arrival [get_pins [$inst getName]/Y] $scene]]
-  }
-  puts $out $line
-}
-puts $out "\nSRAM clock buffers and their input nets (target lead [format %.0f $sram_clock_lead] ps at $slow_scene)"
+close $out
+trunk_report func $clock_file
+set out [open $clock_file a]
+puts $out "SRAM clock buffers and their input nets (target lead [format %.0f $sram_clock_lead] ps at $slow_scene)"
 puts $out [join $hang_report \n]
 puts $out ""
 close $out

@@ -93,6 +93,35 @@ proc register_clock_pins {clock} {
   return $pins
 }
 
+# Trunk buffers in path order, with their output arrival at each corner
+proc trunk_report {mode file} {
+  set block [ord::get_db_block]
+  set trunk {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clk_trunk_([0-9]+)_buf$} [$inst getName] -> index]} {
+      lappend trunk [list $index $inst]
+    }
+  }
+  set tap [$block findInst clk_tap_buf]
+  if {$tap eq "NULL"} {
+    flow_fail "no clock tap buffer clk_tap_buf"
+  }
+  set lines {}
+  foreach inst [concat [lmap entry [lsort -integer -index 0 $trunk] {lindex $entry 1}] [list $tap]] {
+    set box [$inst getBBox]
+    set line [format "  %-16s %8.2f %8.2f" [$inst getName] [microns [$box xMin]] [microns [$box yMin]]]
+    foreach scene [scenes_of_mode $mode] {
+      append line [format "  %s %6.1f ps" $scene [clock_arrival [get_pins [$inst getName]/Y] $scene]]
+    }
+    lappend lines $line
+  }
+  set out [open $file a]
+  puts $out "Trunk buffers, arrival at their outputs"
+  puts $out [join $lines \n]
+  puts $out ""
+  close $out
+}
+
 proc sram_clock_pins {} {
   set pins {}
   foreach inst [macro_instances] {
@@ -157,13 +186,17 @@ proc stage_figures {stage file {extra {}}} {
   set block [ord::get_db_block]
   set instances [llength [$block getInsts]]
   set fill 0
+  set area 0.0
   foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
       incr fill
+    } elseif {![$master isBlock]} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
   set lines [list "stage          $stage" "instances      $instances ([expr {$instances - $fill}] without fill)"]
-  lappend lines [format "cell area      %.1f um2" [std_cell_area]]
+  lappend lines [format "cell area      %.1f um2 (without fill)" $area]
   foreach scene [lmap scene [get_scenes] {get_name $scene}] {
     set wns [sta::worst_slack -max -scene $scene]
     set tns [sta::total_negative_slack -max -scene $scene]
@@ -180,6 +213,20 @@ proc stage_figures {stage file {extra {}}} {
   puts [join $lines \n]
 }
 
+# Marker count of the sign-off form of the router's checker, which adds
+# off-track and width table faults to the router's own rules
+proc drc_markers {file} {
+  file delete $file
+  drt::check_drc -output_file $file
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set count [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
 proc check_supplies {} {
   connect_supplies
   set missing [unconnected_supply_pins]
@@ -191,5 +238,37 @@ proc check_supplies {} {
 proc check_legal_placement {file} {
   if {[catch {check_placement -verbose -report_file_name $file} message]} {
     flow_fail "check_placement: $message"
+  }
+}
+
+# Once the tree is built, the port budgets carry a reference pin, and check_setup
+# then lists the unread inputs (no loads) as unconstrained endpoints. Those
+# are left out here, and every other endpoint fails as in fail_on_unconstrained.
+proc fail_on_unconstrained_loads {file} {
+  tee -variable setup_log {check_setup -verbose -unconstrained_endpoints}
+  set unread {}
+  set missing {}
+  foreach line [split $setup_log \n] {
+    set name [string trim $line]
+    if {$name eq {} || [string match *unconstrained* $name]} {
+      continue
+    }
+    set port [get_ports -quiet $name]
+    if {$port ne {} && [get_property $port direction] eq "input"
+        && [llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]] == 0} {
+      lappend unread $name
+    } else {
+      lappend missing $name
+    }
+  }
+  set out [open $file w]
+  puts $out "unread inputs left out: [llength $unread]"
+  puts $out [join $unread \n]
+  puts $out "\nunconstrained endpoints: [llength $missing]"
+  puts $out [join $missing \n]
+  close $out
+  if {[llength $missing] > 0} {
+    puts [join $missing \n]
+    flow_fail "[llength $missing] unconstrained endpoints, see $file"
   }
 }

@@ -8,6 +8,20 @@ synth = "build/synth/hyrrokkin_lz.v"
 def = "build/layout/final.def"
 gds = "build/layout/final.gds"
 
+# Seven-layer platform
+# The technology LEF without M8, M9, V7 and V8 is written by the platform
+# script at build time; cells and macros keep the kit's views.
+[platform]
+lef = ["build/platform/asap7_tech_7m.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef",
+       "$FLOW_HOME/platforms/asap7/lef/fakeram7_2048x39.lef",
+       "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef",
+       "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef",
+       "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x32.lef"]
+
 # Modes
 [[mode]]
 name = "func"

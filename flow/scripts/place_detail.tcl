@@ -12,6 +12,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # slew, load and fanout limits are buffered, so that it gets its tree too.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_tie_fanout $tie_low_cell/L

@@ -98,17 +98,18 @@ set north_corner_window 10.0
 
 # Power grid
 set rail_width 0.018
-set m5_width 0.120
+set m5_width 0.216
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.300
-set m6_width 0.288
+set m6_width 0.544
 set m6_spacing 0.096
 set m6_pitch 10.8
 set m6_offset 0.513
-# M7 takes the widest entry of its width table.
+# M7 takes the widest entry of its width table. Nine pitches span the bump
+# pitch, which keeps every bump on a strap of its own net.
 set m7_width 0.544
-set m7_pitch 10.0
+set m7_pitch [expr {50.0 / 9}]
 set m6_m7_cut_pitch 0.078
 set m7_track_limit 0.30
 set m6_track_limit 0.15

@@ -1,5 +1,5 @@
 # Power source points on the M7 straps, stand-ins for the bumps.
-# Written by flow/checks/power_sources.py from build/layout/6_place_detail.def; do not edit.
+# Written by flow/checks/power_sources.py from build/layout/final.def; do not edit.
 
 [power]
 sources.VDD = [

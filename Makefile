@@ -47,7 +47,7 @@ export SDC_FILE := $(abspath $(SDC_FILE))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn scan_swap place_global scan_stitch place_detail place \
-  check_targets equiv versions clean ci ci_function ci_layout FORCE
+  check_targets equiv versions clean ci ci_function ci_layout signoff FORCE
 
 all: place
 
@@ -143,7 +143,7 @@ versions:
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Continuous integration: the bench and its checks, the flow through
 # placement with its own checks, equivalence, and the early sign-off run on
@@ -157,7 +157,19 @@ ci_layout: place check_targets equiv
 ci: ci_function ci_layout
 	@echo "ci: all checks passed"
 
+# Sign-off: the whole layout to GDS, equivalence of the routed netlist with
+# the RTL, the own checks, then every check of the sign-off command. The
+# command's verdict is the last line; SIGNOFF OPEN means that only pending
+# items failed.
+SIGNOFF_THREADS ?= 8
+
+signoff: route
+	$(MAKE) equiv EQUIV_STAGE=final
+	$(MAKE) signoff_checks
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIV_DIR)
+	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIV_DIR) \
+	  $(BUILD)/$(TOP).png
 
 FORCE:

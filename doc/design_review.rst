@@ -5,8 +5,9 @@ Hyrrokkin-LZ design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row below is a fault shown with such a
 case, the fix that went into the plan, and the testbench run or flow run that
-must cover it. Rows R1 to R13 come from the plan review, and rows S1 and S2
-from a second review of the changed architecture.
+must cover it. Rows R1 to R13 come from the plan review, rows S1 and S2
+from a second review of the changed architecture, and row C1 from the review
+of a change made during layout.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +154,13 @@ from a second review of the changed architecture.
        bank.
      - bench run matches (a page with such a descent, compared with the
        model); the walker's assertions
+   * - C1
+     - The plan asks for a clock trunk with double width and spacing on M6
+       and M7. The kit's width tables jump from 0.032 um to 0.160 um and
+       have no via for a wider clock wire, so a double-width rule was drawn
+       at minimum width without the wider spacing.
+     - low
+     - The trunk's rule keeps the minimum width and doubles the spacing.
+       Insertion delay stays within its budget (trunk about 92 ps against
+       110 ps).
+     - own clock report at every corner (``make clock_report``), run r03

@@ -508,7 +508,7 @@ Core clock tree
 ---------------
 
 ``clk`` enters at the northwest corner, where the chip's spine taps the engine
-row. A trunk of placed buffers on M7 and M6, with double width and spacing,
+row. A trunk of placed buffers on M7 and M6, with double spacing,
 runs from the pin to a tap at the centre of the die, and the tree builder
 works below the tap with a skew bound. We put the tap at the die centre rather
 than at the register centroid, which the price tables pull east to about
@@ -530,7 +530,24 @@ skew                              80 ps  at every corner
 Insertion and skew are measured by our own script at every corner, since the
 trunk is not part of what the tree builder sees.
 
+As built, the trunk has three SLVT buffers. It runs east along the north edge
+on M6 and south on M7 to a tap in the channel between tree banks T1 and T2,
+6.9 um east of the die centre, which falls on bank T1. The trunk takes about
+92 ps and the tree about 194 ps at the slow corner. The trunk's routing rule
+doubles the spacing but keeps the minimum width. The M6 and M7 width tables
+jump from 0.032 um to 0.160 um, and the kit has no via for a wider clock wire,
+so a double-width rule is not drawn as such. The tree builder is given the
+tap's output as the clock root while it builds, and the constraints are read
+again afterwards. Buffers on the clock paths are SLVT: with LVT buffers the
+insertion delay came to 388 to 438 ps, against 276 to 307 ps with SLVT, which
+costs under 1% of the instances. ``apb_clk`` has its own tree of about 40 ps
+from the south edge.
+
 The SRAM clock pins hang on the register tree about 40 ps above its leaves.
+The tree builder gives each SRAM a leaf buffer of its own, and the flow then
+moves that buffer's input up the tree until it leads the mean register
+arrival by about 40 ps. Hanging the 25 fF SRAM clock pins directly on inner
+tree nets instead gave 414 ps of insertion and 122 ps of skew.
 A macro needs 55 ps of hold after its clock (50 ps plus the 10% derate). With
 its clock 40 ps early, the register that drives a macro input adds its own
 clock-to-output and wire delay to those 40 ps, which meets the hold without

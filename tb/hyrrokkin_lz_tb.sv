@@ -795,6 +795,7 @@ module hyrrokkin_lz_tb;
     subtree_page = page_from_bytes("taken match keeps subtree", subtree_bytes(), rng);
     enqueue(subtree_page);
     enqueue_bytes("mixed with long copies", mixed_bytes(rng, 2500));
+    enqueue_bytes("copies of a 2 KB block", block_copies_page(32'h4, 4, 3, 16));
 
     // Keys zigzag outwards from the last one, so its descent reaches depth 16
     // with a pending node on each side.
@@ -842,9 +843,15 @@ module hyrrokkin_lz_tb;
     end
     for (int i = 0; i < PRICE_ENTRIES; i++) price_check(i);
 
-    // Random tables, then traffic
+    // Random tables
     for (int i = 0; i < PRICE_ENTRIES; i++) price_write(i, rng.next());
-    for (int i = 0; i < PRICE_ENTRIES; i += 7) price_check(i);
+
+    // Every entry read back twice. A read carries noise on pwdata, which must
+    // not reach the entry it names, and a write must reach no other entry.
+    for (int pass = 0; pass < 2; pass++)
+      for (int i = 0; i < PRICE_ENTRIES; i++) price_check(i);
+
+    // Traffic at these prices
     enqueue_bytes("text with random prices", slice_bytes(text, 0, 3000));
     enqueue_bytes("records with random prices", slice_bytes(record_page(), 1000, 1500));
     enqueue_bytes("mixed with random prices", mixed_bytes(rng, 1200));

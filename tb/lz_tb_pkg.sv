@@ -216,6 +216,23 @@ package lz_tb_pkg;
     return page;
   endfunction
 
+  // Copies of a 2 KB block over a few symbols, each later copy with scattered
+  // changes. Positions 2048 apart then often meet on one descent, with nodes
+  // on both sides of the searched string.
+  function automatic bytes_t block_copies_page(bit [31:0] seed, int copies, int alphabet, int spacing);
+    lz_prng gen = new(seed);
+    bytes_t block = new[2048];
+    bytes_t page = new[2048 * copies];
+    foreach (block[i]) block[i] = 8'(gen.below(alphabet));
+    for (int c = 0; c < copies; c++) begin
+      for (int i = 0; i < 2048; i++) page[2048 * c + i] = block[i];
+      if (c > 0)
+        for (int i = gen.below(spacing); i < 2048; i += gen.between(spacing / 2, spacing))
+          page[2048 * c + i] = 8'(gen.below(alphabet));
+    end
+    return page;
+  endfunction
+
   // Random pages
   function automatic bytes_t noise_bytes(lz_prng gen, int length, int alphabet);
     bytes_t page = new[length];

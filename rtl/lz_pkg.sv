@@ -4,16 +4,11 @@ package lz_pkg;
   // Sizing
   localparam int PRICE_LANES = 2;
 
-  // Page and position
-  localparam int PAGE_BYTES = 8192;
-  localparam int POS_BITS = 13;
+  // Match fields
   localparam int LEN_BITS = 13;
   localparam int DIST_BITS = 13;
-  localparam int BEAT_BYTES = 32;
-  localparam int ROWS = 256;
 
   // Chunks and match lists
-  localparam int CHUNK_POSITIONS = 256;
   localparam int KEPT_MATCHES = 4;
   localparam int MATCH_WORD_BITS = 128;
 

@@ -23,6 +23,10 @@ This document fixes every rule that the reference model and the testbench
 need. The ports, the registers and what happens when requests collide are
 specified in the interface specification.
 
+The RTL is frozen at commit 2f0f460, after the first whole sign-off run on
+the routed design. A later change to ``rtl/`` needs a reason from a sign-off
+report, a review or a failing test, and is recorded in ``runs/``.
+
 
 Data flow and units
 ===================

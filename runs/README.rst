@@ -1,8 +1,11 @@
 Runs
 ====
 
-One row per run that decided something, newest last. Slacks are at the slow
-corner in ``func`` with ideal clocks until the clock tree is built. The
+One row per run that decided something, newest last. Setup slack is at the
+slow corner in ``func``, with ideal clocks until the clock tree is built and
+from sign-off's extraction after routing. Hold is the worst over both modes at
+the fast corner. Overflow is global routing's, and DRC counts sign-off's
+violations. The
 record of each run is in the file named in the first column.
 
 .. list-table::
@@ -28,3 +31,24 @@ record of each run is in the file named in the first column.
      - not routed
      - 33,111 synthesized, 47,041 placed
      - 6,742 cells, 23,986 macros
+   * - `r02_first_routed_signoff.rst <r02_first_routed_signoff.rst>`_
+     - 586c44d
+     - GDS, whole sign-off
+     - +192.1
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 49,807 placed without fill
+     - 6,829 cells, 23,986 macros
+   * - `r03_signoff.rst <r03_signoff.rst>`_
+     - 2f0f460
+     - GDS, whole sign-off
+     - +154.3
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 50,476 placed without fill
+     - 6,865 cells, 23,986 macros
+

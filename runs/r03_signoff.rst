@@ -29,7 +29,12 @@ Sign-off report, short excerpt::
    SIGNOFF FAIL hyrrokkin_lz (not signed off): 28 passed; failed: record
 
 The only failure was the missing record of figures, so the same run was made
-again with ``--record``, which writes ``runs/signoff.csv``.
+again with ``--record`` on commit d1e0806, which holds the same RTL, flow and
+layout. It wrote ``runs/signoff.csv`` and ended::
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hyrrokkin_lz: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
 
 Figures
 -------

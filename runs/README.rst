@@ -5,7 +5,11 @@ One row per run that decided something, newest last. Setup slack is at the
 slow corner in ``func``, with ideal clocks until the clock tree is built and
 from sign-off's extraction after routing. Hold is the worst over both modes at
 the fast corner. Overflow is global routing's, and DRC counts sign-off's
-violations. The
+violations.
+
+``signoff.csv`` is generated: ``signoff run signoff/hyrrokkin_lz.toml
+--record`` writes it from the whole run of r03, and later runs are held to
+its figures. The
 record of each run is in the file named in the first column.
 
 .. list-table::

@@ -134,6 +134,7 @@ equiv: $(LAYOUT_DIR)/$(EQUIV_STAGE).odb
 	$(call run_stage,equiv,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml)
 
 include flow/route.mk
+include flow/handoff.mk
 include flow/checks.mk
 
 versions:
@@ -170,6 +171,6 @@ signoff: route
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIV_DIR) \
-	  $(BUILD)/$(TOP).png
+	  $(BUILD)/$(TOP).png $(BUILD)/handoff $(BUILD)/handoff_work
 
 FORCE:

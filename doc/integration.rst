@@ -110,7 +110,8 @@ with 1.
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database of a clean checkout:
+``make handoff`` builds these views into ``build/handoff/`` from the routed
+database, and a clean checkout rebuilds them with ``make route handoff``:
 
 ================ ===========================================================
 View             Content
@@ -125,3 +126,11 @@ SDC              constraints for the ``func`` and ``shift`` modes
 
 The SRAM macros have typical-only Liberty views, so every timing figure
 through them, in these views as in the block's own reports, is an estimate.
+
+The timing views cover the ``func`` mode and are written one corner per
+session, from the constraints without their driving cell. They leave out the
+bounds between ``core_clk`` and ``apb_clk`` (the one-core-period maximum delay
+and the hold false paths), which the level above must apply itself. The
+slow and fast SPEF come from the kit's single set of extraction rules, so
+they hold the same parasitics. The SDC copies source the sign-off command's
+helper for ``at_mean_arrival``.

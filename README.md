@@ -17,7 +17,9 @@ the logic in the channels between them.
 **Status: signed off.** The whole sign-off run on commit d1e0806 (the
 layout of 2f0f460, recorded with `--record`) ended `SIGNOFF PASS hyrrokkin_lz:
 28 passed`, and every own check of `make signoff_checks` passed. Nothing
-stands in `signoff/pending`.
+stands in `signoff/pending`. `make signoff` on a fresh clone of a677823
+rebuilt everything and gave `SIGNOFF PASS` again, its figures within the
+recorded ones, in 24 minutes.
 
 ## Targets
 

@@ -2,7 +2,7 @@
 package lz_pkg;
 
   // Sizing
-  localparam int PRICE_LANES = 2;
+  localparam int PRICE_LANES = 8;
 
   // Match fields
   localparam int LEN_BITS = 13;

@@ -12,6 +12,7 @@ CLOCK_DB ?= $(FINAL_DEF)
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 POWER_SOURCES ?= signoff/$(TOP).power.toml
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/$(TOP)/parasitics
+SIGNOFF_REPORT ?= $(BUILD)/signoff/$(TOP)/report.json
 LAYER_MAPS ?= $(PDK_DIR)/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap \
   $(PDK_DIR)/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 MACRO_MODELS ?= $(sort $(wildcard macros/*.v))
@@ -95,6 +96,7 @@ define clock_report_rule
 clock_report_$(1)_$(2):
 	$$(call run_check,clock_report,env CHECK_DB=$$(CLOCK_DB) CHECK_SDC=constraints/$(1).sdc CHECK_CORNER=$(2) \
 	  CHECK_CLOCK=$$(CLOCK_JUDGED_$(1)) CHECK_SPEF=$$(wildcard $$(SIGNOFF_PARASITICS)/$$(CLOCK_SPEF_$(2)).spef) \
+	  CHECK_SIGNOFF_REPORT=$$(SIGNOFF_REPORT) \
 	  $$(LAYOUT) flow/checks/clock_report.tcl,clock_report_$(1)_$(2))
 clock_report: clock_report_$(1)_$(2)
 endef

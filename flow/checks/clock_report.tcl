@@ -45,7 +45,28 @@ foreach net [$block getNets] {
     break
   }
 }
+# Sign-off's parasitics count only when its report names this very DEF among
+# its inputs. After a new layout they belong to the old one, and nets of the
+# same name then carry another tree's wires.
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+set stale_note ""
+if {$spef ne ""} {
+  set report_path [input_file clock_report CHECK_SIGNOFF_REPORT]
+  set channel [open $report_path]
+  set report [read $channel]
+  close $channel
+  set layout_hash [lindex [exec sha256sum $db_path] 0]
+  set recorded ""
+  foreach {-> name hash} [regexp -all -inline {"([^"]+)"\s*:\s*"([0-9a-f]{64})"} $report] {
+    if {[file normalize $name] eq [file normalize $db_path]} {
+      set recorded $hash
+    }
+  }
+  if {$recorded ne $layout_hash} {
+    set stale_note " (sign-off's parasitics in [file dirname $spef] are of another layout)"
+    set spef ""
+  }
+}
 if {$spef ne ""} {
   read_spef [input_file clock_report CHECK_SPEF]
   set parasitics "read from $spef"
@@ -66,7 +87,7 @@ if {$spef ne ""} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
-puts "corner $corner, constraints $sdc_path, parasitics $parasitics"
+puts "corner $corner, constraints $sdc_path, parasitics $parasitics$stale_note"
 
 # Clock tree pins
 # The tree is walked from each clock's source ports through buffers,

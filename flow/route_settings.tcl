@@ -47,8 +47,14 @@ set sram_wire_cost 0.05
 
 # Repair after the tree
 set setup_margin 0.0
-set hold_margin 5.0
+# The engine tile's flat timing can read hold a few picoseconds worse than
+# the block alone, so hold is repaired to 10 ps and not to zero.
+set hold_margin 10.0
 set hold_buffer_limit 30
+# Delay cells are barred with the other weak cells, but for hold a slow cell
+# is what is wanted: one of them replaces a string of small buffers on a scan
+# hop. They are freed for hold repair alone.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Global route
 set route_layer_adjustments {M2 0.5 M3 0.35 M4 0.25 M5 0.2 M6 0.2 M7 0.2}
@@ -63,4 +69,4 @@ set route_seed 1
 # Sign-off writes one SPEF a corner, named by its corners SS and FF.
 set signoff_spefs {slow SS.spef fast FF.spef}
 set eco_setup_margin 5.0
-set eco_hold_margin 5.0
+set eco_hold_margin 10.0

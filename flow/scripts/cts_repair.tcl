@@ -21,7 +21,9 @@ repair_design
 # ends that already meet the margin. On the global routes that came to 1,663
 # buffers for 28 failing ends.
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_limit
+set_dont_use $hold_delay_cells
 
 # Legal placement
 detailed_placement

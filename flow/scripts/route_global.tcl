@@ -38,7 +38,9 @@ stage_figures route_global_first $report_dir/route_global_first.rpt [list "adjus
 route_or_fail -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_limit
+set_dont_use $hold_delay_cells
 detailed_placement
 check_legal_placement $report_dir/route_global_placement.rpt
 check_supplies

@@ -171,6 +171,6 @@ signoff: route
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIV_DIR) \
-	  $(BUILD)/$(TOP).png $(BUILD)/handoff $(BUILD)/handoff_work
+	  $(BUILD)/$(TOP).png $(BUILD)/$(TOP)_floorplan.png $(BUILD)/handoff $(BUILD)/handoff_work
 
 FORCE:

@@ -1,4 +1,4 @@
-# hyrrokkin_lz: clock tree, routing, ECO, GDS and picture
+# hyrrokkin_lz: clock tree, routing, ECO, GDS and pictures
 
 SHIFT_SDC_FILE ?= $(SDC_DIR)/shift.sdc
 export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
@@ -16,7 +16,7 @@ export ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
 ECO ?= 0
 FINAL_STAGE := $(if $(filter 1,$(ECO)),11_eco,10_route_detail)
 
-.PHONY: cts cts_repair route_global route_detail eco final gds picture route
+.PHONY: cts cts_repair route_global route_detail eco final gds picture floorplan_picture route
 
 $(eval $(call layout_stage,cts,7_cts,$(LAYOUT_DIR)/6_place_detail.odb $(ROUTE_COMMON)))
 $(eval $(call layout_stage,cts_repair,8_cts_repair,$(LAYOUT_DIR)/7_cts.odb $(ROUTE_COMMON)))
@@ -68,4 +68,21 @@ $(PICTURE): $(LAYOUT_DIR)/final.def flow/scripts/picture.tcl
 
 picture: $(PICTURE)
 
-route: gds picture
+# Floorplan picture, macros by function and cells by unit
+# -exit makes a script error end the GUI, which would otherwise wait for
+# input. Qt writes 32-bit RGBA, so the image is cut to a 64-colour palette,
+# about a quarter of the size.
+FLOORPLAN_PICTURE := $(BUILD)/$(TOP)_floorplan.png
+FLOORPLAN_PICTURE_TOOL ?= $(PICTURE_TOOL) -exit -threads $(THREADS)
+IMAGE_CONVERT ?= convert
+
+$(FLOORPLAN_PICTURE): $(LAYOUT_DIR)/final.def flow/scripts/floorplan_picture.tcl flow/settings.tcl
+	@rm -f $@
+	$(call run_stage,floorplan_picture,PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ \
+	  $(FLOORPLAN_PICTURE_TOOL) $(FLOW_DIR)/scripts/floorplan_picture.tcl)
+	@test -s $@ || { echo "floorplan_picture: $@ not written"; exit 1; }
+	$(IMAGE_CONVERT) $@ -colors 64 PNG8:$@
+
+floorplan_picture: $(FLOORPLAN_PICTURE)
+
+route: gds picture floorplan_picture

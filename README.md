@@ -95,5 +95,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs
 `make signoff` rebuilds everything from a clean checkout to the GDS, proves
 the routed netlist equal to the RTL, runs the own checks (`make
 signoff_checks`) and then the whole sign-off command. Other targets: `make
-place`, `make route` (through the GDS and picture), `make clean`. `build/`
-holds every result and is never committed.
+place`, `make route` (through the GDS and both pictures), `make
+floorplan_picture` (macros labelled by function and cells shaded by unit, in
+`build/hyrrokkin_lz_floorplan.png`), `make clean`. `build/` holds every
+result and is never committed.

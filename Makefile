@@ -163,11 +163,12 @@ ci: ci_function ci_layout
 # command's verdict is the last line; SIGNOFF OPEN means that only pending
 # items failed.
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
 
 signoff: route
 	$(MAKE) equiv EQUIV_STAGE=final
 	$(MAKE) signoff_checks
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIV_DIR) \

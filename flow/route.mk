@@ -58,7 +58,9 @@ gds: $(GDS_FILE)
 
 # Layout picture
 PICTURE := $(BUILD)/$(TOP).png
-PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash
+# -exit makes a script error end the GUI, which would otherwise wait for
+# input.
+PICTURE_TOOL ?= QT_QPA_PLATFORM=offscreen openroad -gui -no_splash -exit
 
 $(PICTURE): $(LAYOUT_DIR)/final.def flow/scripts/picture.tcl
 	@rm -f $@
@@ -69,11 +71,10 @@ $(PICTURE): $(LAYOUT_DIR)/final.def flow/scripts/picture.tcl
 picture: $(PICTURE)
 
 # Floorplan picture, macros by function and cells by unit
-# -exit makes a script error end the GUI, which would otherwise wait for
-# input. Qt writes 32-bit RGBA, so the image is cut to a 64-colour palette,
-# about a quarter of the size.
+# Qt writes 32-bit RGBA, so the image is cut to a 64-colour palette, about a
+# quarter of the size.
 FLOORPLAN_PICTURE := $(BUILD)/$(TOP)_floorplan.png
-FLOORPLAN_PICTURE_TOOL ?= $(PICTURE_TOOL) -exit -threads $(THREADS)
+FLOORPLAN_PICTURE_TOOL ?= $(PICTURE_TOOL) -threads $(THREADS)
 IMAGE_CONVERT ?= convert
 
 $(FLOORPLAN_PICTURE): $(LAYOUT_DIR)/final.def flow/scripts/floorplan_picture.tcl flow/settings.tcl

@@ -115,8 +115,14 @@ set m7_track_limit 0.30
 set m6_track_limit 0.15
 
 # Bump lattice, first VDD point from the core's southwest corner
+# The VSS lattice lies 25 um further in x and y. With both lattices starting
+# 12.5 um from the corner, VSS had no point within 37.5 um of the west, east
+# or south edge, and the south corners, under the history banks and the
+# choices, dropped 2.84%. Starting VDD 37.5 um in from the west edge puts
+# the VSS columns on the outside in x while VDD keeps the south row, so each
+# rail has one near side at every south corner.
 set bump_pitch 50.0
-set bump_origin {12.5 12.5}
+set bump_origin {37.5 12.5}
 
 # Scan
 set scan_chains 8

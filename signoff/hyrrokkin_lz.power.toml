@@ -3,58 +3,58 @@
 
 [power]
 sources.VDD = [
-  ["M7", 14.660, 14.660],
-  ["M7", 14.660, 64.660],
-  ["M7", 14.660, 114.660],
-  ["M7", 14.660, 164.660],
-  ["M7", 64.660, 14.660],
-  ["M7", 64.660, 64.660],
-  ["M7", 64.660, 114.660],
-  ["M7", 64.660, 164.660],
-  ["M7", 114.660, 14.660],
-  ["M7", 114.660, 64.660],
-  ["M7", 114.660, 114.660],
-  ["M7", 114.660, 164.660],
-  ["M7", 164.660, 14.660],
-  ["M7", 164.660, 64.660],
-  ["M7", 164.660, 114.660],
-  ["M7", 164.660, 164.660],
-  ["M7", 214.660, 14.660],
-  ["M7", 214.660, 64.660],
-  ["M7", 214.660, 114.660],
-  ["M7", 214.660, 164.660],
-  ["M7", 264.660, 14.660],
-  ["M7", 264.660, 64.660],
-  ["M7", 264.660, 114.660],
-  ["M7", 264.660, 164.660],
-  ["M7", 314.660, 14.660],
-  ["M7", 314.660, 64.660],
-  ["M7", 314.660, 114.660],
-  ["M7", 314.660, 164.660],
+  ["M7", 39.660, 14.660],
+  ["M7", 39.660, 64.660],
+  ["M7", 39.660, 114.660],
+  ["M7", 39.660, 164.660],
+  ["M7", 89.660, 14.660],
+  ["M7", 89.660, 64.660],
+  ["M7", 89.660, 114.660],
+  ["M7", 89.660, 164.660],
+  ["M7", 139.660, 14.660],
+  ["M7", 139.660, 64.660],
+  ["M7", 139.660, 114.660],
+  ["M7", 139.660, 164.660],
+  ["M7", 189.660, 14.660],
+  ["M7", 189.660, 64.660],
+  ["M7", 189.660, 114.660],
+  ["M7", 189.660, 164.660],
+  ["M7", 239.660, 14.660],
+  ["M7", 239.660, 64.660],
+  ["M7", 239.660, 114.660],
+  ["M7", 239.660, 164.660],
+  ["M7", 289.660, 14.660],
+  ["M7", 289.660, 64.660],
+  ["M7", 289.660, 114.660],
+  ["M7", 289.660, 164.660],
 ]
 sources.VSS = [
-  ["M7", 39.660, 39.660],
-  ["M7", 39.660, 89.660],
-  ["M7", 39.660, 139.660],
-  ["M7", 39.660, 189.660],
-  ["M7", 89.660, 39.660],
-  ["M7", 89.660, 89.660],
-  ["M7", 89.660, 139.660],
-  ["M7", 89.660, 189.660],
-  ["M7", 139.660, 39.660],
-  ["M7", 139.660, 89.660],
-  ["M7", 139.660, 139.660],
-  ["M7", 139.660, 189.660],
-  ["M7", 189.660, 39.660],
-  ["M7", 189.660, 89.660],
-  ["M7", 189.660, 139.660],
-  ["M7", 189.660, 189.660],
-  ["M7", 239.660, 39.660],
-  ["M7", 239.660, 89.660],
-  ["M7", 239.660, 139.660],
-  ["M7", 239.660, 189.660],
-  ["M7", 289.660, 39.660],
-  ["M7", 289.660, 89.660],
-  ["M7", 289.660, 139.660],
-  ["M7", 289.660, 189.660],
+  ["M7", 14.660, 39.660],
+  ["M7", 14.660, 89.660],
+  ["M7", 14.660, 139.660],
+  ["M7", 14.660, 189.660],
+  ["M7", 64.660, 39.660],
+  ["M7", 64.660, 89.660],
+  ["M7", 64.660, 139.660],
+  ["M7", 64.660, 189.660],
+  ["M7", 114.660, 39.660],
+  ["M7", 114.660, 89.660],
+  ["M7", 114.660, 139.660],
+  ["M7", 114.660, 189.660],
+  ["M7", 164.660, 39.660],
+  ["M7", 164.660, 89.660],
+  ["M7", 164.660, 139.660],
+  ["M7", 164.660, 189.660],
+  ["M7", 214.660, 39.660],
+  ["M7", 214.660, 89.660],
+  ["M7", 214.660, 139.660],
+  ["M7", 214.660, 189.660],
+  ["M7", 264.660, 39.660],
+  ["M7", 264.660, 89.660],
+  ["M7", 264.660, 139.660],
+  ["M7", 264.660, 189.660],
+  ["M7", 314.660, 39.660],
+  ["M7", 314.660, 89.660],
+  ["M7", 314.660, 139.660],
+  ["M7", 314.660, 189.660],
 ]

@@ -2,26 +2,36 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK_DIR := $(BUILD)/handoff_work
-HANDOFF_CORNERS := slow fast
+HANDOFF_REPORT_DIR := $(HANDOFF_DIR)/reports
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODEL_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_RAILS := VDD VSS
 HANDOFF_PINS := 463
 HANDOFF_RC_RULES := $(KIT_DIR)/rcx_patterns.rules
+HANDOFF_POWER_SOURCES := signoff/$(TOP).power.toml
+HANDOFF_COMMON := flow/handoff_settings.tcl flow/scripts/handoff_common.tcl $(ROUTE_COMMON) $(FLOW_COMMON)
 
+HANDOFF_DB := $(HANDOFF_DIR)/$(TOP).odb
+HANDOFF_DEF := $(HANDOFF_DIR)/$(TOP).def
+HANDOFF_GDS := $(HANDOFF_DIR)/$(TOP).gds
+HANDOFF_NETLIST := $(HANDOFF_DIR)/$(TOP).v
 HANDOFF_LEF := $(HANDOFF_DIR)/$(TOP).lef
-HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
-HANDOFF_MODELS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_PLATFORM := $(HANDOFF_DIR)/platform/make_platform.tcl
 HANDOFF_SDCS := $(foreach sdc,$(SDC_FILES),$(HANDOFF_DIR)/$(TOP)_$(notdir $(sdc)))
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_MODELS := $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+  $(HANDOFF_REPORT_DIR)/timing_$(mode)_$(corner).rpt))
+HANDOFF_IR := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_REPORT_DIR)/ir_$(rail).rpt)
 HANDOFF_MODEL_SDC := $(HANDOFF_WORK_DIR)/func_model.sdc
-HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SDCS) \
-  $(HANDOFF_SPEFS) $(HANDOFF_LEF) $(HANDOFF_MODELS)
+HANDOFF_FILES := $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) \
+  $(HANDOFF_SPEFS) $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_PLATFORM) $(HANDOFF_TIMING) $(HANDOFF_IR)
 
-.PHONY: handoff
+.PHONY: handoff handoff_views
 
-# Copies
-$(HANDOFF_DIR)/$(TOP).gds: $(GDS_FILE)
-	@mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.v
+# Copies of the database, DEF, GDS and netlist
+$(HANDOFF_DIR)/$(TOP).%: $(LAYOUT_DIR)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -29,39 +39,65 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(SDC_DIR)/%.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(HANDOFF_PLATFORM): $(PLATFORM_SCRIPT)
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Abstract and parasitics
 $(eval $(call stamp_rule,handoff_views,$(LAYOUT_DIR)/final.odb flow/scripts/handoff_views.tcl \
-  $(ROUTE_COMMON) $(FLOW_COMMON) $(HANDOFF_RC_RULES),LAYOUT_VERSION HANDOFF_CORNERS))
+  $(HANDOFF_COMMON) $(HANDOFF_RC_RULES),LAYOUT_VERSION HANDOFF_CORNERS))
 
 $(HANDOFF_LEF) $(HANDOFF_SPEFS) &: $(STAMP_DIR)/handoff_views.hash
 	$(call run_stage,handoff_views,HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) $(FLOW_DIR)/scripts/handoff_views.tcl)
 
-# Timing models
+# Constraints of the timing models
 # write_timing_model can count the clock port's driving cell into every arc,
 # which hides hold at the top. The models are timed from a copy of the
 # functional constraints without set_driving_cell, and the top sets its own.
+# Here the model came out the same with and without them, and the copy stays
+# in case the timer changes.
 $(HANDOFF_MODEL_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
-# One session a corner, each with only its own libraries loaded. Each corner
-# waits for the one before, so that no two sessions share the threads.
-define handoff_model
-$(eval $(call stamp_rule,handoff_model_$(1),$(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_$(1).spef \
-  $(HANDOFF_MODEL_SDC) flow/scripts/handoff_model.tcl $(ROUTE_COMMON) $(FLOW_COMMON),LAYOUT_VERSION))
-$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(STAMP_DIR)/handoff_model_$(1).hash | $(2)
-	$$(call run_stage,handoff_model_$(1),HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) \
-	  HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef HANDOFF_SDC=$(HANDOFF_MODEL_SDC) \
-	  $(LAYOUT) $(FLOW_DIR)/scripts/handoff_model.tcl)
-endef
+# One session a corner, each with only its own libraries loaded. Each
+# session waits for the one before, so that no two share the threads.
 HANDOFF_PREVIOUS :=
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner),$(HANDOFF_PREVIOUS))) \
-  $(eval HANDOFF_PREVIOUS := $(HANDOFF_DIR)/$(TOP)_$(corner).lib))
+define handoff_session
+$(eval $(call stamp_rule,$(1),$(2) $(HANDOFF_COMMON),LAYOUT_VERSION))
+$(3) &: $(STAMP_DIR)/$(1).hash | $(HANDOFF_PREVIOUS)
+	$$(call run_stage,$(1),HANDOFF_DIR=$(HANDOFF_DIR) $(4) $(LAYOUT) $(5))
+$(eval HANDOFF_PREVIOUS := $(firstword $(3)))
+endef
+
+$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_session,handoff_model_$(corner), \
+  $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_MODEL_SDC) flow/scripts/handoff_model.tcl, \
+  $(HANDOFF_DIR)/$(TOP)_$(corner).lib, \
+  HANDOFF_CORNER=$(corner) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef HANDOFF_SDC=$(HANDOFF_MODEL_SDC), \
+  $(FLOW_DIR)/scripts/handoff_model.tcl)))
+
+# Timing reports, both modes at each corner
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,handoff_timing_$(corner), \
+  $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_$(corner).spef flow/scripts/handoff_timing.tcl, \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORT_DIR)/timing_$(mode)_$(corner).rpt), \
+  HANDOFF_CORNER=$(corner) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef HANDOFF_MODES="$(HANDOFF_MODES)", \
+  $(FLOW_DIR)/scripts/handoff_timing.tcl)))
+
+# Static drop on each rail, from the bump points of sign-off, at the typical
+# corner where sign-off takes power
+$(eval $(call handoff_session,handoff_ir, \
+  $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_typical.spef $(HANDOFF_POWER_SOURCES) flow/scripts/handoff_ir.tcl, \
+  $(HANDOFF_IR), \
+  HANDOFF_CORNER=typical HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_typical.spef HANDOFF_POWER_SOURCES=$(HANDOFF_POWER_SOURCES) \
+  HANDOFF_WORK_DIR=$(HANDOFF_WORK_DIR) HANDOFF_RAILS="$(HANDOFF_RAILS)", \
+  $(FLOW_DIR)/scripts/handoff_ir.tcl))
+
+handoff_views: $(HANDOFF_FILES)
 
 # Every view present and the abstract true to the layout
 handoff: $(HANDOFF_FILES)
 	$(call run_stage,handoff_check,HANDOFF_FILES="$(HANDOFF_FILES)" HANDOFF_DEF=$(LAYOUT_DIR)/final.def \
-	  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(TOP).v HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_TECH_LEF=$(TECH_LEF) \
+	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_TECH_LEF=$(TECH_LEF) \
 	  HANDOFF_PINS=$(HANDOFF_PINS) HANDOFF_MODELS="$(HANDOFF_MODELS)" HANDOFF_MODEL_SDCS=$(HANDOFF_MODEL_SDC) \
 	  tclsh flow/scripts/handoff_check.tcl)
 	@grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_check.log

@@ -25,6 +25,7 @@ HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_M
   $(HANDOFF_REPORT_DIR)/timing_$(mode)_$(corner).rpt))
 HANDOFF_IR := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_REPORT_DIR)/ir_$(rail).rpt)
 HANDOFF_MODEL_SDC := $(HANDOFF_WORK_DIR)/func_model.sdc
+HANDOFF_CHECK_SDC := $(HANDOFF_WORK_DIR)/func_check.sdc
 HANDOFF_FILES := $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) \
   $(HANDOFF_SPEFS) $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_PLATFORM) $(HANDOFF_TIMING) $(HANDOFF_IR)
 
@@ -56,9 +57,14 @@ $(HANDOFF_LEF) $(HANDOFF_SPEFS) &: $(STAMP_DIR)/handoff_views.hash
 # functional constraints without set_driving_cell, and the top sets its own.
 # Here the model came out the same with and without them, and the copy stays
 # in case the timer changes.
+# The check times the layout against the clock port itself, as the model
+# does, so its copy also counts the port budgets from the clock edge.
 $(HANDOFF_MODEL_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+
+$(HANDOFF_CHECK_SDC): $(HANDOFF_MODEL_SDC)
+	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $< > $@
 
 # One session a corner, each with only its own libraries loaded. Each
 # session waits for the one before, so that no two share the threads.
@@ -94,10 +100,39 @@ $(eval $(call handoff_session,handoff_ir, \
 
 handoff_views: $(HANDOFF_FILES)
 
-# Every view present and the abstract true to the layout
-handoff: $(HANDOFF_FILES)
-	$(call run_stage,handoff_check,HANDOFF_FILES="$(HANDOFF_FILES)" HANDOFF_DEF=$(LAYOUT_DIR)/final.def \
+# Check
+# Each view is read back: the models against the layout's own timing at
+# their corner, every SPEF for annotation, the abstract against the routed
+# pins and layers, the GDS for its top cell and the netlist for its ports.
+# Every part runs, and the check fails at the end if any part failed.
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff_readback_$(corner)) handoff_gds handoff_views_check
+
+.PHONY: handoff_views_check handoff_gds $(filter handoff_readback_%,$(HANDOFF_CHECKS))
+
+define handoff_readback
+handoff_readback_$(1): $(HANDOFF_CHECK_SDC)
+	$$(call run_stage,handoff_readback_$(1),HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) \
+	  HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef \
+	  HANDOFF_MODEL=$(filter %_$(1).lib,$(HANDOFF_MODELS)) HANDOFF_SDC=$(HANDOFF_CHECK_SDC) \
+	  $(LAYOUT) $(FLOW_DIR)/scripts/handoff_readback.tcl)
+	@grep -E "^(PASS|FAIL)|^[a-z_]+ +[a-z_]+ +[a-z_]+ +[0-9]+ " $(LOG_DIR)/handoff_readback_$(1).log
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_readback,$(corner))))
+
+handoff_gds:
+	$(call run_stage,handoff_gds,$(GDS_PYTHON) flow/scripts/handoff_gds.py --gds $(HANDOFF_GDS) \
+	  --top $(TOP) --def $(HANDOFF_DEF) --layer-map $(PLATFORM_DIR)/asap7_7m.map)
+	@grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_gds.log
+
+handoff_views_check:
+	$(call run_stage,handoff_views_check,HANDOFF_FILES="$(HANDOFF_FILES)" HANDOFF_DEF=$(HANDOFF_DEF) \
 	  HANDOFF_NETLIST=$(HANDOFF_NETLIST) HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_TECH_LEF=$(TECH_LEF) \
 	  HANDOFF_PINS=$(HANDOFF_PINS) HANDOFF_MODELS="$(HANDOFF_MODELS)" HANDOFF_MODEL_SDCS=$(HANDOFF_MODEL_SDC) \
 	  tclsh flow/scripts/handoff_check.tcl)
-	@grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_check.log
+	@grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_views_check.log
+
+handoff: handoff_views
+	@failed=; for check in $(HANDOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	  if [ -n "$$failed" ]; then echo "FAIL handoff:$$failed"; exit 1; fi; \
+	  echo "PASS handoff: every view read back"

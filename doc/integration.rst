@@ -110,27 +110,56 @@ with 1.
 Hand-off views
 ==============
 
-``make handoff`` builds these views into ``build/handoff/`` from the routed
-database, and a clean checkout rebuilds them with ``make route handoff``:
+``make handoff`` builds the views into ``build/handoff/`` from the routed
+database (``build/layout/final.odb`` and its DEF) and then reads each one
+back. A clean checkout builds them with ``make route handoff``. From a routed
+database the target takes about a minute.
 
-================ ===========================================================
-View             Content
-================ ===========================================================
-GDS              merged layout on M1 to M7, no shape on a removed layer
-LEF              abstract for the engine tile, pins and blockages to M7
-Liberty          timing views at the slow and fast corners
-netlist          Verilog netlist with scan chains stitched
-SPEF             extracted parasitics per corner
-SDC              constraints for the ``func`` and ``shift`` modes
-================ ===========================================================
+==================== ======================================================
+View                 Content
+==================== ======================================================
+database, DEF        the routed layout itself
+GDS                  merged layout on M1 to M7, no shape on a removed layer
+LEF                  abstract for the engine tile, signal pins on M4 and M5,
+                     supply pins on the M7 straps, M1 to M7 blocked over the
+                     die
+netlist              Verilog netlist with scan chains stitched
+SDC                  constraints of the ``func`` and ``shift`` modes
+SPEF                 parasitics at the slow, typical and fast corners
+Liberty              timing models of ``func`` at the slow and fast corners
+platform script      ``platform/make_platform.tcl``, which derives the
+                     seven-layer technology LEF, RC set and layer map from
+                     the installed kit
+timing reports       ``reports/timing_MODE_CORNER.rpt`` for both modes at
+                     every corner: setup and hold summary, worst paths,
+                     port paths and the slack of every output
+drop reports         ``reports/ir_VDD.rpt`` and ``ir_VSS.rpt``, static drop
+                     fed at the bump points of sign-off
+==================== ======================================================
+
+The kit's extraction rules hold a single model, so the three SPEF files
+contain the same parasitics. Each timing model and each corner's timing
+report is written in a session with only that corner's libraries loaded,
+because with both corners loaded the fast model took the slow corner's least
+period. The models are timed from the functional constraints without their
+driving cell, so the engine tile sets its own drivers. They leave out the
+bounds between ``core_clk`` and ``apb_clk`` (the one-core-period maximum
+delay and the hold false paths) and the maximum delay of the resets, which
+the level above must apply itself. Their delay arcs (clock to output, port to
+port and the clock tree) carry no derate, so the tile applies its own to them
+as to any cell. The SDC copies source the sign-off command's helper for
+``at_mean_arrival``.
 
 The SRAM macros have typical-only Liberty views, so every timing figure
-through them, in these views as in the block's own reports, is an estimate.
+through them is an estimate. The drop reports take the macros at the
+estimates of the specification and the cells at the timer's default activity
+rather than the sustained workload, which gives the cells several times the
+workload's power, so their drop lies well above that of sign-off.
 
-The timing views cover the ``func`` mode and are written one corner per
-session, from the constraints without their driving cell. They leave out the
-bounds between ``core_clk`` and ``apb_clk`` (the one-core-period maximum delay
-and the hold false paths), which the level above must apply itself. The
-slow and fast SPEF come from the kit's single set of extraction rules, so
-they hold the same parasitics. The SDC copies source the sign-off command's
-helper for ``at_mean_arrival``.
+The read-back check compares the models with the layout's own timing at
+their corner, port group by port group, and fails on a difference over 2 ps
+(5 ps for the least period). It also fails on a loaded net without
+parasitics in any SPEF, on an abstract pin whose name, layer or shape differs
+from the DEF, on a blocked metal that the layout does not use or the reverse,
+on a GDS whose only top cell is not ``hyrrokkin_lz`` on the die, and on
+netlist, abstract and models that do not share the same 463 port bits.

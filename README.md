@@ -97,5 +97,7 @@ the routed netlist equal to the RTL, runs the own checks (`make
 signoff_checks`) and then the whole sign-off command. Other targets: `make
 place`, `make route` (through the GDS and both pictures), `make
 floorplan_picture` (macros labelled by function and cells shaded by unit, in
-`build/hyrrokkin_lz_floorplan.png`), `make clean`. `build/` holds every
-result and is never committed.
+`build/hyrrokkin_lz_floorplan.png`), `make handoff` (the views for chip
+integration, read back against the layout, see
+[doc/integration.rst](doc/integration.rst)), `make clean`. `build/` holds
+every result and is never committed.

@@ -770,6 +770,61 @@ module hyrrokkin_lz_tb;
     return join_bytes(subtree_group(8'h51, 0), subtree_group(8'h52, 1));
   endfunction
 
+  // A block whose prefix comes back 20 bytes on is copied once as a taken
+  // match, so the copy's node keeps the later prefix (block + 20) as its left
+  // link. A smaller string under the same prefix then goes above the copy,
+  // and the page ends with the block's first 40 bytes. That position ends
+  // equal to the page end at the copy and hands the copy's left link to the
+  // smaller string's right link, while the next position already descends.
+  // The position 20 bytes on opens the last chunk and reaches block + 20 only
+  // through that link. The generator has its own seed, so the pages before it
+  // keep their bytes and timing.
+  function automatic bytes_t relink_bytes(output int late_position, output int late_distance);
+    lz_prng gen = new(32'h5);
+    byte unsigned key[4] = '{8'hA7, 8'h3C, 8'h5E, 8'h91};
+    bytes_t block = noise_bytes(gen, 100, 256);
+    bytes_t smaller = noise_bytes(gen, 20, 256);
+    bytes_t page;
+    int block_at;
+    int chunk_at;
+    int tail_at;
+
+    for (int k = 0; k < 4; k++) begin
+      block[k] = key[k];
+      block[20 + k] = key[k];
+      smaller[k] = key[k];
+    end
+    block[4] = 8'hC0;
+    block[24] = 8'h80;
+    smaller[4] = 8'h40;
+
+    page = noise_bytes(gen, 50, 256);
+    block_at = page.size();
+    page = join_bytes(page, block);
+    page = join_bytes(page, noise_bytes(gen, 60, 256));
+    page = join_bytes(page, slice_bytes(block, 0, 80));
+
+    // The taken match ends the chunk, and the next one opens after it
+    chunk_at = page.size();
+    page = join_bytes(page, noise_bytes(gen, 100, 256));
+    page[chunk_at] = block[80] ^ 8'h01;
+    page = join_bytes(page, smaller);
+    page = join_bytes(page, noise_bytes(gen, chunk_at + 236 - page.size(), 256));
+    tail_at = page.size();
+    page = join_bytes(page, slice_bytes(block, 0, 40));
+
+    late_position = tail_at + 20;
+    late_distance = late_position - (block_at + 20);
+    return page;
+  endfunction
+
+  function automatic bit expects_token(page_job page, logic [31:0] token);
+    foreach (page.expect_data[i])
+      for (int half = 0; half < 2; half++)
+        if (page.expect_keep[i][half] && page.expect_data[i][32*half +: 32] === token) return 1;
+    return 0;
+  endfunction
+
   task automatic run_matches();
     bytes_t data;
     page_job zero_page;
@@ -777,6 +832,10 @@ module hyrrokkin_lz_tb;
     page_job short_end_page;
     page_job subtree_page;
     page_job cap_page;
+    page_job relink_page;
+    lz_prng relink_noise = new(32'h6);
+    int late_position;
+    int late_distance;
     int keys[$];
     watchdog_cycles = 2_000_000;
     valid_gap_percent = 10;
@@ -802,6 +861,9 @@ module hyrrokkin_lz_tb;
     keys = {76, 78, 75, 79, 74, 80, 73, 81, 72, 82, 71, 83, 70, 84, 69, 85, 68, 86, 77};
     cap_page = page_from_bytes("depth cap", join_bytes(noise_bytes(rng, 64, 256), prefix_records(keys, 8'h23)), rng);
     enqueue(cap_page);
+    relink_page = page_from_bytes("equal end relinks a later path", relink_bytes(late_position, late_distance),
+                                  relink_noise);
+    enqueue(relink_page);
     drain("matches");
 
     // The directed pages must reach the cases they are written for.
@@ -809,6 +871,9 @@ module hyrrokkin_lz_tb;
       fail("a page written to end in a taken match does not, in the model");
     if (short_end_page.equal_to_end_ends == 0) fail("short equal-to-end page has no such end, in the model");
     if (subtree_page.taken_matches < 2) fail("subtree page has fewer than two taken matches, in the model");
+    if (relink_page.equal_to_end_ends == 0 || !expects_token(relink_page, model.match_token(20, late_distance)))
+      fail($sformatf("relink page: position %0d does not take the 20-byte match at distance %0d, in the model",
+                     late_position, late_distance));
     if (cap_page.depth_cap_four_writes == 0)
       fail("depth cap page has no depth-16 end with four node writes, in the model");
     $display("matches: depth cap page has %0d depth-16 ends, %0d with four node writes",

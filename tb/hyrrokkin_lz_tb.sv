@@ -881,6 +881,23 @@ module hyrrokkin_lz_tb;
     check_idle_registers("matches");
   endtask
 
+  // A chunk of low bytes, then a chunk of high bytes whose last 30 positions
+  // copy a 52-byte string S of the chunk and run on past its end. S's first
+  // 40 bytes also come back in between, so each of those positions holds two
+  // reports longer than the bytes left in the chunk.
+  function automatic bytes_t chunk_end_bytes();
+    lz_prng gen = new(32'h9);
+    bytes_t page = new[256 + 256 + 21 + 30];
+    int source = 256 + 20;
+
+    foreach (page[i]) page[i] = (i < 256) ? 8'(gen.below(128)) : 8'(128 + gen.below(128));
+    for (int k = 0; k < 40; k++) page[256 + 120 + k] = page[source + k];
+    for (int k = 0; k < 51; k++) page[256 + 226 + k] = page[source + k];
+    page[256 + 160] = page[source + 40] ^ 8'h01;
+    page[256 + 226 + 51] = page[source + 51] ^ 8'h01;
+    return page;
+  endfunction
+
   // Price tables and registers
   task automatic run_apb();
     logic [31:0] data;
@@ -939,6 +956,29 @@ module hyrrokkin_lz_tb;
     enqueue_bytes("text at price 4095", slice_bytes(text, 4000, 1400));
     enqueue_bytes("random at price 4095", noise_bytes(rng, 600, 256));
     drain("price 4095");
+
+    // Free matches with literals at 4095. Parses tie often, so a cost that
+    // is one off changes the choice.
+    for (int i = 256; i < PRICE_ENTRIES; i++) price_write(i, 32'h0);
+    begin
+      lz_prng tie_gen = new(32'h8);
+      enqueue_bytes("mixed with free matches", mixed_bytes(tie_gen, 2500));
+    end
+    drain("free matches");
+
+    // Longer matches cheaper, literals at 1 below 80h and at 4095 above.
+    // Lengths cut at the end of the high chunk then decide its last
+    // positions, while the window past that end still holds the low
+    // chunk's small costs.
+    for (int i = 0; i < PRICE_ENTRIES; i++)
+      price_write(i, (i < 128) ? 32'd1 : (i < 256) ? 32'd4095 : (i < 317) ? 32'(4095 - 67 * (i - 256)) : 32'd0);
+    begin
+      page_job cut_page = page_from_bytes("copy across a chunk end", chunk_end_bytes(), rng);
+      enqueue(cut_page);
+      drain("chunk end");
+      if (!expects_token(cut_page, model.match_token(30, 106)))
+        fail("chunk end page: the high chunk does not end on a match cut to 30 bytes, in the model");
+    end
 
     // Back to defaults by writing them
     for (int i = 0; i < PRICE_ENTRIES; i++) begin

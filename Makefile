@@ -147,16 +147,16 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-# Continuous integration: the bench and its checks, the flow through
-# placement with its own checks, equivalence, and the early sign-off run on
-# the placed DEF.
+# Continuous integration: the bench and its checks, the proofs of the mutant
+# survivors, the flow through placement with its own checks, equivalence,
+# and the early sign-off run on the placed DEF.
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
 
 ci_layout: place check_targets equiv
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place_detail.def -j $(THREADS) --out $(CI_DIR)/early
 
-ci: ci_function ci_layout
+ci: ci_function mutant_proofs ci_layout
 	@echo "ci: all checks passed"
 
 # Sign-off: the whole layout to GDS, equivalence of the routed netlist with

@@ -55,4 +55,13 @@ record of each run is in the file named in the first column.
      - 0
      - 50,476 placed without fill
      - 6,865 cells, 23,986 macros
-
+   * - `r05_mutants.rst <r05_mutants.rst>`_
+     - 68c09fc
+     - bench, coverage and mutants only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -51,9 +51,10 @@ The RTL is frozen at commit 2f0f460. The runs and their records are in
 
 Known weak points: the static drop passes with 0.6 mV to spare on estimated
 macro power; the DRC deck runs on 128 of the die's 640 windows; the fakeram
-macros have no layout, so DRC and LVS see them as black boxes; two of 30 and
-three of 20 mutants survive (one, in the walker's held writes, corrupts a
-link that no bench page needs afterwards).
+macros have no layout, so DRC and LVS see them as black boxes; one of 30 and
+two of 20 mutants survive the bench at eight lanes, and `make mutant_proofs`
+proves that they change no output, one of them only under the clock ratio
+and reset length of the specification (record r05).
 
 ## Layout of the repository
 
@@ -85,6 +86,8 @@ is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 The test command is `make ci`, which `.ci/run` calls. It runs
 
 - `signoff run signoff/hyrrokkin_lz.toml --only lock,design,bench,coverage,mutants`,
+- `make mutant_proofs`, which proves that the mutant survivors no test can
+  reach change no output (record r05),
 - the flow through detailed placement with its own checks (an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply stops it), the floorplan and scan target check

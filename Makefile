@@ -136,7 +136,7 @@ equiv: $(LAYOUT_DIR)/$(EQUIV_STAGE).odb
 include flow/route.mk
 include flow/handoff.mk
 include flow/checks.mk
-include tools/mutant_proofs.mk
+include flow/mutant_proofs.mk
 
 versions:
 	@$(TOOL_VERSIONS)

@@ -60,7 +60,7 @@ Proofs
 
 ``make mutant_proofs`` writes the mutated copy of the unit into
 ``build/mutant_proofs``, builds a miter of the original and the copy with a
-harness of ``tools/mutant_proofs`` and decides it from a start of zeros with
+harness of ``tests/mutant_proofs`` and decides it from a start of zeros with
 every reset asserted (``tools/README.rst`` has the details).
 
 .. list-table::

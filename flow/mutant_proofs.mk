@@ -2,7 +2,7 @@
 
 MUTANT_PROOF_DIR := $(BUILD)/mutant_proofs
 MUTANT_PROOF_SECONDS ?= 600
-MUTANT_PROOF_SCRIPT := $(TOOLS_DIR)/mutant_proofs/prove.py
+MUTANT_PROOF_SCRIPT := tests/mutant_proofs/prove.py
 
 # Each survivor comes with a control mutant of the same harness that must be
 # found to differ, so a harness that compares nothing fails.

@@ -5,15 +5,9 @@ export SHIFT_SDC_FILE := $(abspath $(SHIFT_SDC_FILE))
 
 ROUTE_COMMON := flow/route_settings.tcl flow/scripts/route_common.tcl $(SDC_FILES)
 
-# Sign-off's parasitics, one file a corner, for the ECO. Without them the
-# ECO extracts its own. They must come from a sign-off run on the routed stage
-# (ECO=0), which is the database that the ECO edits.
-SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
-export ECO_SPEF_DIR ?= $(SIGNOFF_DIR)/parasitics
-
-# The ECO stage runs on the routed database when ECO=1, and its result is
-# then the final layout.
-ECO ?= 0
+# The ECO stage repairs the routed database on its own extraction, and its
+# result is the final layout. ECO=0 takes the routed stage as it is.
+ECO ?= 1
 FINAL_STAGE := $(if $(filter 1,$(ECO)),11_eco,10_route_detail)
 
 .PHONY: cts cts_repair route_global route_detail eco final gds picture floorplan_picture route
@@ -22,8 +16,7 @@ $(eval $(call layout_stage,cts,7_cts,$(LAYOUT_DIR)/6_place_detail.odb $(ROUTE_CO
 $(eval $(call layout_stage,cts_repair,8_cts_repair,$(LAYOUT_DIR)/7_cts.odb $(ROUTE_COMMON)))
 $(eval $(call layout_stage,route_global,9_route_global,$(LAYOUT_DIR)/8_cts_repair.odb $(ROUTE_COMMON)))
 $(eval $(call layout_stage,route_detail,10_route_detail,$(LAYOUT_DIR)/9_route_global.odb $(ROUTE_COMMON)))
-$(eval $(call layout_stage,eco,11_eco,$(LAYOUT_DIR)/10_route_detail.odb $(ROUTE_COMMON) \
-  $(wildcard $(ECO_SPEF_DIR)/*.spef)))
+$(eval $(call layout_stage,eco,11_eco,$(LAYOUT_DIR)/10_route_detail.odb $(ROUTE_COMMON)))
 
 # Final database: a copy of the last stage, under the names that sign-off reads
 FINAL_FILES := $(foreach ext,odb def v,$(LAYOUT_DIR)/final.$(ext))

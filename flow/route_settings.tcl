@@ -66,7 +66,5 @@ set fill_cells [concat {*}[lmap tag $vt_tags {list FILLER_ASAP7_75t_$tag FILLERx
 set route_seed 1
 
 # ECO
-# Sign-off writes one SPEF a corner, named by its corners SS and FF.
-set signoff_spefs {slow SS.spef fast FF.spef}
 set eco_setup_margin 5.0
 set eco_hold_margin 10.0

@@ -145,6 +145,12 @@ set scan_buffer_cell BUFx2_ASAP7_75t_L
 set sync_first_stage_regexp {\.stage1(\[[0-9]+\])?(\$|$)}
 set scan_row_bin 5.0
 
+# Repair
+# Sign-off's extraction gives long nets more slew than the flow's estimate
+# (the test enable into the 345 clock gates read 0.342 ns against the 0.320
+# limit), so repair keeps 15% of the limit in hand.
+set slew_margin 15
+
 # Placement
 set place_density 0.55
 set place_seed 1

@@ -12,7 +12,7 @@ estimate_parasitics -placement
 stage_figures cts_repair_start $report_dir/cts_repair_start.rpt
 
 # Limits
-repair_design
+repair_design -slew_margin $slew_margin
 
 # Setup, then hold
 # Hold repair sees every scene, so the shift mode's paths (scan_out against

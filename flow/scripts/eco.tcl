@@ -1,4 +1,4 @@
-# ECO on the routed database: the last setup and hold misses, repaired and routed in place
+# ECO on the routed database: the last slew, setup and hold misses, repaired and routed in place
 
 source $::env(FLOW_DIR)/scripts/route_common.tcl
 
@@ -8,25 +8,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Parasitics
-# Sign-off's own extraction where it is there, one file a corner for the
-# scenes of both modes, or else the router's extraction with the kit's rules.
-set spef_dir $::env(ECO_SPEF_DIR)
+# Extracted here from the routed wires with the kit's rules, so that the
+# stage depends on committed files alone. The global-route estimate that the
+# earlier repairs saw gives long nets less slew than the routed wires have.
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
 set spef_source "extracted"
-if {[file isdirectory $spef_dir]} {
-  dict for {corner name} $signoff_spefs {
-    if {![file readable $spef_dir/$name]} {
-      flow_fail "$spef_dir has no $name for the $corner corner"
-    }
-  }
-  dict for {corner name} $signoff_spefs {
-    foreach mode {func shift} {
-      read_spef -corner ${mode}_$corner $spef_dir/$name
-    }
-  }
-  set spef_source $spef_dir
-} else {
-  extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules -for_timing
-}
 stage_figures eco_start $report_dir/eco_start.rpt [list parasitics $spef_source]
 
 # Cells as they stand
@@ -38,6 +24,7 @@ foreach inst [$block getInsts] {
 # Repairs
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves

@@ -13,7 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin
 set_case_analysis 0 [get_ports $scan_enable_port]
 repair_tie_fanout $tie_low_cell/L
 repair_tie_fanout $tie_high_cell/H

@@ -36,7 +36,7 @@ stage_figures route_global_first $report_dir/route_global_first.rpt [list "adjus
 # Setup and hold are repaired again with wires from the routes. Cells that
 # change are legalized and their nets routed again.
 route_or_fail -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -max_buffer_percent $hold_buffer_limit

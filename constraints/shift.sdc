@@ -56,6 +56,20 @@ set_output_delay {*}$scan_outside -max 4000 $functional_outputs
 set_output_delay {*}$scan_outside -min 0 $functional_outputs
 set_false_path -to $functional_outputs
 
+# Bridge crossings
+# In shift every scan flop takes SI, since scan_en selects it in the cell,
+# so no D pin captures. The D pins that the bridge's crossings reach still
+# carry the cells' unconditional hold check, and with the one scan clock on
+# both trees the gap between the core and APB trees reads there as a hold
+# miss of about 200 ps. Repair padded each such path with up to 800 ps of
+# delay cells, which the functional crossing then had to carry. In func
+# these paths are asynchronous and take no hold check either. The scan hops
+# between the trees end on SI pins and keep their checks. The own scan shift
+# run drives the functional inputs at random while the chains shift, and the
+# chains keep their pattern only if no D pin captures.
+set_false_path -hold -from [get_cells {u_apb_regs.held_* u_apb_regs.req*}] -to [get_pins {u_apb_bridge.*/D}]
+set_false_path -hold -from [get_cells {u_apb_bridge.held_* u_apb_bridge.ack*}] -to [get_pins {u_apb_regs.*/D u_apb_bridge.u_ack_sync.*/D}]
+
 # Resets
 # rst_n and presetn still clear the reset synchronizers asynchronously while
 # scan_mode holds their outputs released. Their wires keep the functional

@@ -10,11 +10,17 @@ module scan_shift_tb;
   logic         scan_clk;
   logic [255:0] s_axis_tdata;
   logic [31:0]  s_axis_tkeep;
+  logic         s_axis_tlast;
+  logic         s_axis_tvalid;
   logic         s_axis_tready;
   logic [63:0]  m_tok_data;
   logic [1:0]   m_tok_keep;
   logic         m_tok_last;
   logic         m_tok_valid;
+  logic         m_tok_ready;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
@@ -23,8 +29,8 @@ module scan_shift_tb;
   logic [7:0]   scan_in;
   logic [7:0]   scan_out;
 
-  // One scan clock on both clock ports, resets released, functional inputs
-  // idle. scan_mode holds the reset synchronizers released.
+  // One scan clock on both clock ports and the resets released. scan_mode
+  // holds the reset synchronizers released.
   hyrrokkin_lz dut (
     .clk           (scan_clk),
     .rst_n         (1'b1),
@@ -32,17 +38,17 @@ module scan_shift_tb;
     .presetn       (1'b1),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tkeep  (s_axis_tkeep),
-    .s_axis_tlast  (1'b0),
-    .s_axis_tvalid (1'b0),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .m_tok_data    (m_tok_data),
     .m_tok_keep    (m_tok_keep),
     .m_tok_last    (m_tok_last),
     .m_tok_valid   (m_tok_valid),
-    .m_tok_ready   (1'b0),
-    .apb_psel      (1'b0),
-    .apb_penable   (1'b0),
-    .apb_pwrite    (1'b0),
+    .m_tok_ready   (m_tok_ready),
+    .apb_psel      (apb_psel),
+    .apb_penable   (apb_penable),
+    .apb_pwrite    (apb_pwrite),
     .apb_paddr     (apb_paddr),
     .apb_pwdata    (apb_pwdata),
     .apb_prdata    (apb_prdata),
@@ -55,10 +61,6 @@ module scan_shift_tb;
   );
 
   initial begin
-    s_axis_tdata = '0;
-    s_axis_tkeep = '0;
-    apb_paddr = '0;
-    apb_pwdata = '0;
     scan_clk = 1'b0;
     forever #(PERIOD / 2.0) scan_clk = ~scan_clk;
   end
@@ -112,6 +114,16 @@ module scan_shift_tb;
       end
       scan_in = CHAINS'($urandom);
       history.push_back(scan_in);
+
+      // The functional inputs change in every cycle, and the flops fed by the
+      // bridge's crossings see new data as the chains move, so the chains
+      // only shift their pattern if no flop takes its D input while scan_en
+      // is high. The shift constraints rely on that for the crossings.
+      s_axis_tdata = {8{$urandom}};
+      s_axis_tkeep = $urandom;
+      {s_axis_tlast, s_axis_tvalid, m_tok_ready, apb_psel, apb_penable, apb_pwrite} = 6'($urandom);
+      apb_paddr = 12'($urandom);
+      apb_pwdata = $urandom;
       @(negedge scan_clk);
     end
 

@@ -160,8 +160,12 @@ foreach layer_name {M5 M6 M7} {
 # Bump points on the M7 straps
 set m7_straps [layer_straps M7]
 set points {}
+# Each lattice starts at its first site inside the core, so the VSS lattice,
+# 25 um on from the VDD origin, may start west or south of that origin.
 foreach {net_name dx dy} [list VDD 0.0 0.0 VSS [expr {$bump_pitch / 2.0}] [expr {$bump_pitch / 2.0}]] {
-  for {set x [expr {$core_x0 + $bump_x + $dx}]} {$x < $core_x1} {set x [expr {$x + $bump_pitch}]} {
+  set first_x [expr {$core_x0 + fmod($bump_x + $dx, $bump_pitch)}]
+  set first_y [expr {$core_y0 + fmod($bump_y + $dy, $bump_pitch)}]
+  for {set x $first_x} {$x < $core_x1} {set x [expr {$x + $bump_pitch}]} {
     set strap_x {}
     foreach strap $m7_straps {
       lassign $strap strap_net x0 y0 x1 y1
@@ -172,7 +176,7 @@ foreach {net_name dx dy} [list VDD 0.0 0.0 VSS [expr {$bump_pitch / 2.0}] [expr 
     if {$strap_x eq {}} {
       flow_fail "no $net_name M7 strap under the bump column at x = $x"
     }
-    for {set y [expr {$core_y0 + $bump_y + $dy}]} {$y < $core_y1} {set y [expr {$y + $bump_pitch}]} {
+    for {set y $first_y} {$y < $core_y1} {set y [expr {$y + $bump_pitch}]} {
       lappend points [list $net_name $strap_x $y]
     }
   }

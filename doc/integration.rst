@@ -133,8 +133,9 @@ platform script      ``platform/make_platform.tcl``, which derives the
 timing reports       ``reports/timing_MODE_CORNER.rpt`` for both modes at
                      every corner: setup and hold summary, worst paths,
                      port paths and the slack of every output
-drop reports         ``reports/ir_VDD.rpt`` and ``ir_VSS.rpt``, static drop
-                     fed at the bump points of sign-off
+drop reports         ``reports/ir_VDD.rpt`` and ``ir_VSS.rpt`` with the
+                     voltage at every supply pin, from sign-off's static
+                     drop run on the same layout
 ==================== ======================================================
 
 The kit's extraction rules hold a single model, so the three SPEF files
@@ -151,10 +152,12 @@ as to any cell. The SDC copies source the sign-off command's helper for
 ``at_mean_arrival``.
 
 The SRAM macros have typical-only Liberty views, so every timing figure
-through them is an estimate. The drop reports take the macros at the
-estimates of the specification and the cells at the timer's default activity
-rather than the sustained workload, which gives the cells several times the
-workload's power, so their drop lies well above that of sign-off.
+through them is an estimate. The drop is judged at the power of the
+sustained workload, which only the sign-off run simulates, so the drop
+reports are that run's results. They are taken only when sign-off's report
+names the very DEF of the hand-off among its inputs, so ``make signoff`` must
+have run on the layout first. They rest on the specification's macro power
+estimates and are estimates too.
 
 The read-back check compares the models with the layout's own timing at
 their corner, port group by port group, and fails on a difference over 2 ps

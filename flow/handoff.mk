@@ -9,7 +9,6 @@ HANDOFF_MODES := func shift
 HANDOFF_RAILS := VDD VSS
 HANDOFF_PINS := 463
 HANDOFF_RC_RULES := $(KIT_DIR)/rcx_patterns.rules
-HANDOFF_POWER_SOURCES := signoff/$(TOP).power.toml
 HANDOFF_COMMON := flow/handoff_settings.tcl flow/scripts/handoff_common.tcl $(ROUTE_COMMON) $(FLOW_COMMON)
 
 HANDOFF_DB := $(HANDOFF_DIR)/$(TOP).odb
@@ -24,10 +23,11 @@ HANDOFF_MODELS := $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_DIR)/$(TOP
 HANDOFF_TIMING := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
   $(HANDOFF_REPORT_DIR)/timing_$(mode)_$(corner).rpt))
 HANDOFF_IR := $(foreach rail,$(HANDOFF_RAILS),$(HANDOFF_REPORT_DIR)/ir_$(rail).rpt)
+HANDOFF_BUMPS := $(HANDOFF_DIR)/$(TOP)_bumps.toml
 HANDOFF_MODEL_SDC := $(HANDOFF_WORK_DIR)/func_model.sdc
 HANDOFF_CHECK_SDC := $(HANDOFF_WORK_DIR)/func_check.sdc
 HANDOFF_FILES := $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) \
-  $(HANDOFF_SPEFS) $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_PLATFORM) $(HANDOFF_TIMING) $(HANDOFF_IR)
+  $(HANDOFF_SPEFS) $(HANDOFF_LEF) $(HANDOFF_MODELS) $(HANDOFF_PLATFORM) $(HANDOFF_TIMING) $(HANDOFF_IR) $(HANDOFF_BUMPS)
 
 .PHONY: handoff handoff_views
 
@@ -41,6 +41,12 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(SDC_DIR)/%.sdc
 	cp $< $@
 
 $(HANDOFF_PLATFORM): $(PLATFORM_SCRIPT)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Bump points: the tile's supply bumps must land exactly on these, since the
+# M7 straps under them alternate between the rails every 2.8 um.
+$(HANDOFF_BUMPS): signoff/$(TOP).power.toml
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -89,14 +95,14 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,handoff_timing
   HANDOFF_CORNER=$(corner) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef HANDOFF_MODES="$(HANDOFF_MODES)", \
   $(FLOW_DIR)/scripts/handoff_timing.tcl)))
 
-# Static drop on each rail, from the bump points of sign-off, at the typical
-# corner where sign-off takes power
-$(eval $(call handoff_session,handoff_ir, \
-  $(LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_typical.spef $(HANDOFF_POWER_SOURCES) flow/scripts/handoff_ir.tcl, \
-  $(HANDOFF_IR), \
-  HANDOFF_CORNER=typical HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_typical.spef HANDOFF_POWER_SOURCES=$(HANDOFF_POWER_SOURCES) \
-  HANDOFF_WORK_DIR=$(HANDOFF_WORK_DIR) HANDOFF_RAILS="$(HANDOFF_RAILS)", \
-  $(FLOW_DIR)/scripts/handoff_ir.tcl))
+# Static drop on each rail
+# The drop is judged at the workload's power, which the flow has no run of,
+# so the reports are sign-off's on this very layout.
+SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/$(TOP)
+
+$(HANDOFF_IR) &: $(LAYOUT_DIR)/final.def flow/scripts/handoff_drop.py $(wildcard $(SIGNOFF_RUN_DIR)/report.json)
+	$(call run_stage,handoff_drop,$(GDS_PYTHON) flow/scripts/handoff_drop.py --report $(SIGNOFF_RUN_DIR)/report.json \
+	  --def $(LAYOUT_DIR)/final.def --ir-dir $(SIGNOFF_RUN_DIR)/ir --rails $(HANDOFF_RAILS) --out $(HANDOFF_REPORT_DIR))
 
 handoff_views: $(HANDOFF_FILES)
 
@@ -105,9 +111,10 @@ handoff_views: $(HANDOFF_FILES)
 # their corner, every SPEF for annotation, the abstract against the routed
 # pins and layers, the GDS for its top cell and the netlist for its ports.
 # Every part runs, and the check fails at the end if any part failed.
-HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff_readback_$(corner)) handoff_gds handoff_views_check
+HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff_readback_$(corner)) handoff_gds handoff_views_check \
+  handoff_bumps
 
-.PHONY: handoff_views_check handoff_gds $(filter handoff_readback_%,$(HANDOFF_CHECKS))
+.PHONY: handoff_views_check handoff_gds handoff_bumps $(filter handoff_readback_%,$(HANDOFF_CHECKS))
 
 define handoff_readback
 handoff_readback_$(1): $(HANDOFF_CHECK_SDC)
@@ -123,6 +130,10 @@ handoff_gds:
 	$(call run_stage,handoff_gds,$(GDS_PYTHON) flow/scripts/handoff_gds.py --gds $(HANDOFF_GDS) \
 	  --top $(TOP) --def $(HANDOFF_DEF) --layer-map $(PLATFORM_DIR)/asap7_7m.map)
 	@grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_gds.log
+
+handoff_bumps:
+	$(call run_stage,handoff_bumps,$(GDS_PYTHON) flow/checks/power_sources.py check $(HANDOFF_DEF) $(HANDOFF_BUMPS))
+	@grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_bumps.log
 
 handoff_views_check:
 	$(call run_stage,handoff_views_check,HANDOFF_FILES="$(HANDOFF_FILES)" HANDOFF_DEF=$(HANDOFF_DEF) \

@@ -38,22 +38,3 @@ set handoff_model_tolerance 2.0
 # The model's least period comes from its own search, which sat up to 3.2 ps
 # above the timer's report on pclk, so it gets a wider margin.
 set handoff_period_tolerance 5.0
-
-# Static drop
-# The SRAMs have no power view of their own, so each takes the estimate of
-# the specification.
-set handoff_ir_mode func
-set handoff_macro_power {
-  fakeram7_2048x39 1.2e-3
-  fakeram7_64x256  1.2e-3
-  fakeram_256x64   0.6e-3
-  fakeram_256x128  0.6e-3
-  fakeram7_256x32  0.6e-3
-}
-# No workload activity is read here. Every input toggles at the timer's
-# default rate and the timer carries it through the logic, which gives the
-# cells several times the workload's power.
-set handoff_input_activity 0.1
-# Each bump point feeds the M7 strap under it over the strap's own width.
-set handoff_source_size 0.544
-set handoff_ir_limit_pct 3.0

@@ -45,6 +45,12 @@ set sram_lead_tolerance 10.0
 set sram_wire_delay 0.0017
 set sram_wire_cost 0.05
 
+# Test inputs as the mode constraints hold them
+set test_input_values {
+  func  {scan_en 0 scan_mode 0}
+  shift {scan_en 1 scan_mode 1}
+}
+
 # Repair after the tree
 set setup_margin 0.0
 # The engine tile's flat timing can read hold a few picoseconds worse than

@@ -13,6 +13,7 @@ stage_figures cts_repair_start $report_dir/cts_repair_start.rpt
 
 # Limits
 repair_design -slew_margin $slew_margin
+repair_test_nets {func shift}
 
 # Setup, then hold
 # Hold repair sees every scene, so the shift mode's paths (scan_out against

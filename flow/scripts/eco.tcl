@@ -25,6 +25,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
+repair_test_nets {func shift}
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
 unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves

@@ -56,6 +56,26 @@ proc read_modes {modes} {
   set_dont_use $::dont_use_cells
 }
 
+# Repair of the test nets
+# The mode constraints hold the test inputs constant, so the timer gives
+# their nets no slew and repair passes them by, while sign-off judges their
+# slew. For this repair the constants are lifted in every mode, and set
+# again afterwards.
+proc repair_test_nets {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    unset_case_analysis [get_ports [dict keys [dict get $::test_input_values $mode]]]
+  }
+  repair_design -slew_margin $::slew_margin
+  foreach mode $modes {
+    set_mode $mode
+    dict for {port value} [dict get $::test_input_values $mode] {
+      set_case_analysis $value [get_ports $port]
+    }
+  }
+  set_mode [lindex $modes 0]
+}
+
 proc load_layout {odb modes} {
   read_corner_libraries
   read_db $odb

@@ -6,8 +6,10 @@ The plan was reviewed against the requirements before any design work, by
 working concrete cases through it. Each row below is a fault shown with such a
 case, the fix that went into the plan, and the testbench run or flow run that
 must cover it. Rows R1 to R13 come from the plan review, rows S1 and S2
-from a second review of the changed architecture, and row C1 from the review
-of a change made during layout.
+from a second review of the changed architecture, row C1 from the review
+of a change made during layout, and rows F1 to F6 from the review of the
+floorplan at eight lanes (outline, price region, bump lattice and hold
+margin, run r04).
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,64 @@ of a change made during layout.
        Insertion delay stays within its budget (trunk about 92 ps against
        110 ps).
      - own clock report at every corner (``make clock_report``), run r03
+   * - F1
+     - Lanes 5 to 8 do no work. A position takes max(ceil(8 / lanes), 2)
+       cycles, so four and eight lanes both price a chunk in 527 cycles,
+       while the four extra lanes cost about 8,600 synthesized cells and
+       double the sinks of the window and the price entries (18,600 against
+       9,300).
+     - high
+     - None in the design. The planned size counts the synthesized netlist's
+       cells, and eight lanes (45,865) are the value in the accepted range
+       of 2 to 8 that comes nearest 50,000. The specification says that
+       eight lanes buy no throughput and why.
+     - lane table and routed counts in run r04; bench run workload
+       (13.14 cycles per position)
+   * - F2
+     - Hold repair in ``shift`` padded the bridge crossings with up to
+       800 ps of delay cells. With one scan clock on both trees, the D pins
+       of the crossing registers read the gap between the APB and core
+       trees as a 200 ps hold miss, although no D pin captures in
+       ``shift``. The path from ``held_addr`` to ``held_rdata`` then had
+       +68.0 ps against its 1.111 ns bound in ``func``, the design's worst.
+     - medium
+     - The shift constraints take no hold check from the registers of one
+       side of the bridge to the D pins of the other, with the reason
+       written. Scan hops end on SI pins and keep their checks.
+     - sign-off slack and exceptions checks in both modes; hold-cell count
+       and the crossing's setup slack in run r06
+   * - F3
+     - The integration notes gave the lattice's pitch and offset but not
+       its position. The M7 straps moved with the lattice, so x = 14.66 um
+       is now a VSS strap, and a tile that lands VDD bumps on the old
+       lattice shorts the rails. The abstract shows the straps as pins and
+       no bump sites.
+     - medium
+     - The integration notes give both lattice origins in die coordinates,
+       and the hand-off carries the list of points, checked against the
+       routed straps.
+     - ``make handoff`` (bump list check)
+   * - F4
+     - The grid script started the VSS lattice at its origin plus 25 um
+       without going back into the core, so its own list had 48 points and
+       never checked the VSS column at x = 14.66 um, which sign-off feeds.
+     - low
+     - The script starts each lattice at its first site inside the core.
+     - ``pdn.rpt`` lists 52 points; own check ``power_sources``
+   * - F5
+     - The plan quoted the grid script's share of tracks (M6 12.1%, M7
+       23.1%), while the per-layer report on the routed layout, which the
+       requirement asks for, counts via pads and spacing and gives about
+       M6 12.8% and M7 25.8%.
+     - low
+     - The README and the specification quote the routed report.
+     - own check ``track_share``
+   * - F6
+     - Hold is repaired to 10 ps, but the routed design keeps about 6 ps,
+       and the margin that the engine tile needs was not stated in
+       picoseconds.
+     - low
+     - The integration notes give the routed hold slack in both modes at FF
+       and state that hold inside the block may read up to about 6 ps
+       worse in a flat check of the tile. 10 ps stays the repair target.
+     - sign-off slack at FF in both modes, run r06

@@ -23,9 +23,11 @@ This document fixes every rule that the reference model and the testbench
 need. The ports, the registers and what happens when requests collide are
 specified in the interface specification.
 
-The RTL is frozen at commit 2f0f460, after the first whole sign-off run on
-the routed design. A later change to ``rtl/`` needs a reason from a sign-off
-report, a review or a failing test, and is recorded in ``runs/``.
+The RTL is frozen at commit caa0352, which sets eight price lanes. The first
+freeze, at 2f0f460, had two lanes, because the first synthesis counted the
+placed taps and end caps into the design's size. A later change to ``rtl/``
+needs a reason from a sign-off report, a review or a failing test, and is
+recorded in ``runs/``.
 
 
 Data flow and units
@@ -61,10 +63,16 @@ byte of each position travels in its match-list word and its choice word, so
 the next page can be loaded while the last chunks of a page are still priced
 and traced.
 
-``PRICE_LANES`` is set in ``lz_pkg`` and may be 2 to 8. The first synthesis
-set it to 2, the value that comes nearest 50,000 instances (run r01 in
-``runs/``). Pricing then takes four cycles per position against about 13 for
-the search, so the lane count does not change the throughput.
+``PRICE_LANES`` is set in ``lz_pkg`` and may be 2 to 8. It is 8, the value
+whose synthesized cell count comes nearest the planned 50,000 (45,865 cells,
+run r04 in ``runs/``). Eight lanes buy no throughput. They price the eight
+match candidates of a position in one cycle, but the cost recurrence needs
+cost[r+1] before it can decide r and takes two cycles per position whatever
+the lane count, so from four lanes up a position is priced every two cycles
+and a full chunk takes 527 cycles. At eight lanes each lane is busy every
+other cycle. Pricing at any lane count stays far below the search, about 13
+cycles per position on the workload, so the lane count changes the size and
+not the rate.
 
 
 Page input
@@ -427,8 +435,8 @@ the lane count. The literal is priced in the cost recurrence itself, and each
 lane prices one of the eight match candidates a cycle, so a position takes
 max(ceil(8 / ``PRICE_LANES``), 2) cycles. The recurrence sets the floor of two
 cycles, which four lanes reach (527 cycles for a full chunk, 1,037 at two
-lanes). Since l' < 64, the engine needs the 63 costs after r, held in a
-window of 64.
+lanes). Eight lanes take the same 527 cycles. Since l' < 64, the engine
+needs the 63 costs after r, held in a window of 64.
 
 
 Tokens and trace
@@ -595,43 +603,45 @@ Floorplan
 Outline
 -------
 
-The die is a rectangle 1.6 times as wide as it is high. Utilization counts
+The die is a rectangle 1.6 times as wide as it is high, and the core is the
+die less a margin of 2.16 um (eight rows) on every side. Utilization counts
 standard cells and macros over the core area, as the placer does, and starts
-at 48%. With W the core width and A the cell area,
+at 48%. With A the cell area at the floorplan, the core area is
 
-   W x W / 1.6 = (A + 23,986 um\ :sup:`2`) / 0.48.
+   (A + 23,986 um\ :sup:`2`) / 0.48,
 
-For the planned 6,000 to 7,000 um\ :sup:`2` of cells this gives a core of
-316 to 321 um by 198 to 201 um. The first synthesis fixes A, and the outline
-is frozen with the RTL. At W = 317 um the core is 317 x 198.1 um
-(62,806 um\ :sup:`2`), which leaves 6,161 um\ :sup:`2` for cells.
+and the floorplan script solves for the die height that gives it. Synthesis
+at eight lanes gives A = 7,220.7 um\ :sup:`2`, so the die is 328.320 x
+205.200 um (aspect 1.6000) and the core 324.000 x 200.880 um
+(65,085 um\ :sup:`2`, 47.95%). The outline is frozen with the RTL.
 
 Columns
 -------
 
 The columns follow the data flow from west to east. Each macro column is the
-macro's width plus a 2 um halo on each side, and the logic columns share what
-is left of the frozen core width. At 317 um:
+macro's width plus a 2 um halo on each side, and the logic columns share the
+113.1 um that the macro columns leave of the 324 um core, in the proportions
+6 : 18 : 16 : 8 : 42 : 16.
 
-========== ====== =========================================================
-x (um)     Width  Content
-========== ====== =========================================================
-0 to 6     6      west pins, input register
-6 to 43    37.25  history column A, two banks stacked, FN (pins east)
-43 to 61   18     history channel: write bus, bank select, rotator, compare,
-                  hash
-61 to 99   37.25  history column B, two banks stacked, N (pins west), head
-                  table north of them
-99 to 115  16     walker channel: node capture and address registers at the
-                  face of T0, pending links, depth and match control
-115 to 218 103.3  tree banks T0 to T3, N (pins west), 6 um between banks
-218 to 226 8      match collector
-226 to 247 20.7   match lists, stacked, FN (pins east)
-247 to 289 42     price lanes, cost window and tables, APB bridge at the
-                  south edge
-289 to 301 12.4   choices, stacked, N
-301 to 317 16     trace, token output register, east pins
-========== ====== =========================================================
+================ ====== =========================================================
+x (um)           Width  Content
+================ ====== =========================================================
+0 to 6.4         6.4    west pins, input register
+6.4 to 43.7      37.25  history column A, two banks stacked, FN (pins east)
+43.7 to 62.9     19.2   history channel: write bus, bank select, rotator,
+                        compare, hash
+62.9 to 100.1    37.25  history column B, two banks stacked, N (pins west), head
+                        table north of them
+100.1 to 117.2   17.1   walker channel: node capture and address registers at
+                        the face of T0, pending links, depth and match control
+117.2 to 220.5   103.3  tree banks T0 to T3, N (pins west), 6 um between banks
+220.5 to 229.0   8.5    match collector
+229.0 to 249.8   20.7   match lists, stacked from the north edge, FN (pins east)
+249.8 to 294.6   44.8   price lanes, cost window and tables, APB bridge at the
+                        south edge
+294.6 to 306.9   12.4   choices, stacked from the south edge, N
+306.9 to 324.0   17.1   trace, token output register, east pins
+================ ====== =========================================================
 
 The reasons come from the data flow. Page beats land on the west edge, where
 the 600 ps input budget leaves only a short path to the input register. The
@@ -654,6 +664,25 @@ well inside the cycle. Macros keep their 2 um halo and sit flush with the core
 edges where they meet them. A channel narrower than 6 um gets a
 placement blockage.
 
+Price region
+------------
+
+The cost window (61 costs of 21 bits as built) and the 61 length and 26 slot
+prices feed every lane, so at eight lanes each of those 2,325 bits reaches
+eight selection trees, the widest fan-out of the block. We tried to give the
+region a structure of its own and judged each plan at global route (run r04).
+With four lanes banded north and four south of a band that held the window
+and the length and slot prices, the overflow came to 990 tracks against 9
+with free placement, because every window bit then has to reach both lane
+bands and the wires pile up at the band edges. Banding the lanes alone, or
+holding the literal table at the south end, cost 4 to 13% more wire and more
+overflow. The window, the price entries and the lanes' selection trees form
+one tightly connected cluster, and the placer packs it with the least wire
+when it is left free. It puts the tables at the south end, near the bridge
+and the lists' read port, the lanes above them, and the window north of the
+lanes, where the strip above the choice stack gives it room. The price
+column therefore has no bands.
+
 Pins
 ----
 
@@ -671,6 +700,13 @@ most 30% of M7 tracks and 15% of M6 tracks, and our own script reports the
 share of every layer. Each rail is fed at points on its M7 straps on a 50 um
 lattice, the VDD and VSS lattices offset by 25 um in x and y. These points
 stand in for bumps, and they are also the sources of the static IR analysis.
+The first VDD point is 37.5 um east and 12.5 um north of the core's
+southwest corner, so the VSS lattice starts 12.5 um east and 37.5 um north of
+it, with 24 VDD and 28 VSS points. Each rail then has a row or a column of
+points near both south corners, where the history banks and the choices
+draw most. With both lattices 12.5 um from the corner, VSS had no point
+within 37.5 um of the west, east and south edges and dropped 2.84% at the
+southwest corner (run r04).
 Static drop is at most 3% per rail, with 1.2 mW for each 2048x39 or 64x256
 macro and 0.6 mW for each smaller one (12.6 mW for the macros in all) and the
 cells' power from the sustained workload.
@@ -702,6 +738,11 @@ stitching.
 Size
 ====
 
+The size of about 50,000 instances is an estimate that synthesis checks, so
+it counts the cells of the synthesized netlist. Well taps, end caps, fill and
+decap cells are physical-only and are not counted, and neither are the
+macros. The plan estimated the units at four lanes as below.
+
 ======================================================= ================
 Unit                                                    Cells (estimate)
 ======================================================= ================
@@ -721,18 +762,17 @@ apart at four lanes: page input 859, history 8,775, hash and head 1,866, tree
 walker 3,530, match collector 1,457, price tables 8,253, each lane about
 1,900, cost window, minimum tree and price control 5,289, trace 711, APB slave
 and bridge 636. The history's rotator, byte compare and 64-byte window make it
-the largest unit, past the 6,000 planned for the whole search input side. Flat
-synthesis at two lanes gives 33,111 cells. Instances count every placed cell,
-taps and end caps included, and macros not. Placed with scan flops at two
-lanes, the design has 47,041 instances.
+the largest unit, past the 6,000 planned for the whole search input side.
 
-Scan, clock tree and repair add about 25% to the synthesized count in the
-plan's estimate, which gives about 47,000 instances against the planned
-50,000. The margin holds only with one clock gate per
-table entry (a hold multiplexer per bit would add about 4,100 cells) and with
-no hold buffers on the macro inputs (about four per pin on 1,698 pins
-otherwise). The first synthesis counts cells by unit.
+Flat synthesis gives 33,013 cells at two lanes and about 2,140 more for each
+further lane, 45,865 at eight (run r04), so eight lanes come nearest 50,000
+and the planned size stands. The first freeze had two lanes, because run r01
+counted the 11,705 taps and end caps of the placed design into its size.
 
+Scan, clock tree and repair add to the synthesized count. The margin holds
+only with one clock gate per table entry (a hold multiplexer per bit would add
+about 4,100 cells) and with no hold buffers on the macro inputs (about four
+per pin on 1,698 pins otherwise).
 
 Throughput
 ==========
@@ -756,7 +796,7 @@ most descents are short, and repetitive data ends early on taken matches and
 skips the positions they cover.
 
 Pricing does not limit the rate over a page. A full chunk takes 527 cycles at
-four lanes (1,037 at two) against about 3,000 to 9,000 cycles for its search,
+four or eight lanes (1,037 at two) against about 3,000 to 9,000 cycles for its search,
 and the trace takes three cycles per token, at most 770 cycles per chunk.
 
 Sustained workload

@@ -7,7 +7,41 @@ the page DMA on its west side and the entropy coder on its east side, with
 the controller's APB on its south side. It is delivered as one flat hard
 block, ``hyrrokkin_lz``, on the seven-layer ASAP7 stack. The ports and
 registers are specified in the interface specification. These notes cover
-what the chip level must provide and expect.
+what the engine tile must provide and expect. Figures come from the closing
+sign-off run r06 unless a line names another run. Figures that rest on the
+SRAMs' typical-only views or on the specification's macro power are
+estimates.
+
+
+Outline and pins
+================
+
+The block is 328.320 x 205.200 um, with its origin at the southwest corner
+and the core 2.16 um inside every edge. Every layer up to M7 is used, so no
+tile wiring passes over the block. Signal pins sit on the die edge, on M4 on
+the west and east edges and on M5 on the north and south edges. The abstract
+in the hand-off gives every pin's exact shape.
+
+=================================== ===== ==================================
+Ports                               Edge  Position (um)
+=================================== ===== ==================================
+``clk``                             north x = 1.98
+``rst_n``                           north x = 5.00
+``s_axis_tkeep``, ``tvalid``,       west  y = 2.5 to 8.4
+``tready``
+``s_axis_tdata``, ``tlast``         west  y = 29.8 to 84.3
+``m_tok_*``                         east  y = 2.1 to 15.1
+``apb_*``, ``pclk``, ``presetn``    south x = 232.7 to 249.5 (``apb_pwdata``
+                                          bits 12 to 31 and ``apb_paddr``
+                                          bits 0 and 1 are unread and lie
+                                          anywhere on the south edge)
+``scan_en``, ``scan_mode``          south x = 265.6 to 265.8
+``scan_out``                        south x = 161.5 to 166.7
+``scan_in``                         south x = 326.8 to 327.5
+=================================== ===== ==================================
+
+The pins are placed by the flow near the logic they serve, within the sides
+that the specification fixes.
 
 
 Clocks
@@ -16,10 +50,41 @@ Clocks
 ``clk`` (900 MHz) must come from the chip's clock spine at the pin within
 10 um of the block's northwest corner. The block's own tree, trunk included,
 takes at most 350 ps from that pin to any register at every corner, which
-matches the neighbouring engines, and keeps skew within 80 ps. ``pclk``
-(250 MHz) may have any phase and frequency relation to ``clk``, because every
-crossing is synchronized inside. In scan shift one 100 MHz clock drives both
-``clk`` and ``pclk``.
+matches the neighbouring engines, and keeps skew within 80 ps. Measured on
+the routed design by our own clock report:
+
+====== ================= ======== ===================
+Corner Insertion delay   Skew     SRAM clock pins
+====== ================= ======== ===================
+SS     293.1 ps          37.2 ps  222.1 to 237.1 ps
+TT     228.2 ps          25.7 ps  179.0 to 190.0 ps
+FF     194.4 ps          20.9 ps  155.2 to 165.0 ps
+====== ================= ======== ===================
+
+The port budgets count from the mean register arrival, so a tile that taps
+the spine for each engine at the same point sees the same interface timing
+in every engine.
+
+``pclk`` (250 MHz) may have any phase relation to ``clk``, because every
+crossing is synchronized inside. The bridge was proved for three to four
+``clk`` edges per ``pclk`` edge, which the specified 900 and 250 MHz give
+(run r05). With a core clock slower than ``pclk``, an APB reset in the middle
+of an access can leave an acknowledge that answers the next request, so the
+tile must not run ``clk`` slower than ``pclk``. In scan shift one 100 MHz
+clock drives both ``clk`` and ``pclk``.
+
+
+Timing at the tile
+==================
+
+The timing views leave out the bounds between ``core_clk`` and ``apb_clk``
+(one core period as a maximum delay, and no hold check) and the maximum
+delay of the resets. The tile's constraints must apply them. The block keeps
++9.2 ps of hold slack at FF in ``func`` and +9.2 ps in ``shift`` at
+sign-off, and its repair aims at 10 ps, because a flat check of the tile can
+read the block's internal hold a few picoseconds worse than the block alone
+(the tile's clock driver and wires change the slew at ``clk``). Setup keeps
++109.9 ps at SS in ``func``.
 
 
 Resets
@@ -73,12 +138,36 @@ because it is asynchronous.
 Power
 =====
 
-The block is fed at points on its M7 straps on a 50 um lattice, with the VDD
-and VSS lattices offset by 25 um in x and y. The chip's grid must land on
-those points. The block's static drop is at most 3% per rail from those points
-down. Since the drops of the two levels add, the chip grid's own drop up to
-the points must fit in what remains of the chip's limit. The block uses every
-layer up to M7, so no chip wiring passes over it.
+The block is fed at points on its M7 straps that stand in for the bumps, on
+a 50 um lattice for each rail. In die coordinates the VDD points start at
+(39.66, 14.66) um and the VSS points at (14.66, 39.66) um, 24 VDD and 28 VSS
+points in all, and the hand-off lists every one. The M7 straps alternate
+between the rails every 2.78 um, so a bump off its point by half a strap
+pitch lands on the other rail. The tile's bump lattice must therefore reach
+every engine at the same phase, which an engine pitch that is a multiple of
+50 um gives.
+
+Rails run on M1 and M2, and straps on M5, M6 and M7. The grid takes 12.8%
+of the M6 tracks and 25.8% of the M7 tracks. On the sustained workload the
+block draws 56.5 mW at the typical corner, 46.0 mW of it in the SRAMs, whose
+power comes from their Liberty views and the specification's estimates, so
+power and drop are estimates. The block's static drop from the points down
+is 2.41% (16.9 mV) on VDD and 2.33% (16.3 mV) on VSS, against 3% per rail.
+Since the drops of the two levels add, the tile's grid must bring the points
+to within 0.59% of the supply on VDD and 0.67% on VSS for a chip limit of
+3%.
+
+
+Scan
+====
+
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 11,825
+scan flops: chain 0 has 1,479, the others 1,478. None inverts. Chain 2 holds
+the 61 flops of the ``pclk`` domain at its end, behind one lockup latch, so a
+single scan clock on ``clk`` and ``pclk`` shifts every chain. While the chains
+shift, ``scan_mode`` and ``scan_en`` are high. ``scan_mode`` holds the reset
+synchronizers released and the clock gates enabled, and must be low in
+functional operation. The shift budget is 4 ns each way at 100 MHz.
 
 
 Programming the price tables

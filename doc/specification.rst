@@ -524,9 +524,10 @@ row. A trunk of placed buffers on M7 and M6, with double spacing,
 runs from the pin to a tap at the centre of the die, and the tree builder
 works below the tap with a skew bound. We put the tap at the die centre rather
 than at the register centroid, which the price tables pull east to about
-x = 210 um. The tap is about 258 um from the pin and about as far from the
-farthest register, so the longest clock path is about 517 um. A tap at the centroid
-would make it about 614 um and cost 317 to 379 ps of insertion delay.
+x = 210 um. On the plan's die the tap was about 258 um from the pin and about
+as far from the farthest register, so the longest clock path was about
+517 um, against about 614 um and 317 to 379 ps of insertion delay for a tap
+at the centroid. On the die of eight lanes the path is about 535 um.
 
 ================================= ====== =======================================
 Budget                            Value  Note
@@ -544,8 +545,8 @@ trunk is not part of what the tree builder sees.
 
 As built, the trunk has three SLVT buffers. It runs east along the north edge
 on M6 and south on M7 to a tap in the channel between tree banks T1 and T2,
-6.9 um east of the die centre, which falls on bank T1. The trunk takes about
-92 ps and the tree about 194 ps at the slow corner. The trunk's routing rule
+6.1 um east of the die centre, in the channel between T1 and T2. The trunk
+takes about 100 ps and the tree about 193 ps at the slow corner (run r06). The trunk's routing rule
 doubles the spacing but keeps the minimum width. The M6 and M7 width tables
 jump from 0.032 um to 0.160 um, and the kit has no via for a wider clock wire,
 so a double-width rule is not drawn as such. The tree builder is given the
@@ -709,7 +710,10 @@ within 37.5 um of the west, east and south edges and dropped 2.84% at the
 southwest corner (run r04).
 Static drop is at most 3% per rail, with 1.2 mW for each 2048x39 or 64x256
 macro and 0.6 mW for each smaller one (12.6 mW for the macros in all) and the
-cells' power from the sustained workload.
+cells' power from the sustained workload. Sign-off counts the macros at
+46.0 mW on the workload (run r06), from their Liberty views as well as these
+estimates, so the drop that it reports lies above what the estimates alone
+would give.
 
 
 Metal stack

@@ -8,7 +8,7 @@ the fast corner. Overflow is global routing's, and DRC counts sign-off's
 violations.
 
 ``signoff.csv`` is generated: ``signoff run signoff/hyrrokkin_lz.toml
---record`` writes it from the whole run of r03, and later runs are held to
+--record`` writes it from the whole run of r06, and later runs are held to
 its figures. The
 record of each run is in the file named in the first column.
 
@@ -55,8 +55,18 @@ record of each run is in the file named in the first column.
      - 0
      - 50,476 placed without fill
      - 6,865 cells, 23,986 macros
+   * - `r04_eight_lanes.rst <r04_eight_lanes.rst>`_
+     - 6d30521
+     - GDS, whole sign-off (failed electrical)
+     - +85.3
+     - 0
+     - +4.6
+     - 23
+     - 0
+     - 45,852 synthesized, 53,419 placed without fill
+     - 8,898 cells, 23,986 macros
    * - `r05_mutants.rst <r05_mutants.rst>`_
-     - 68c09fc
+     - 4643978
      - bench, coverage and mutants only
      - not run
      - not run
@@ -65,3 +75,13 @@ record of each run is in the file named in the first column.
      - not run
      - not run
      - not run
+   * - `r06_signoff.rst <r06_signoff.rst>`_
+     - 706e318
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +109.9
+     - 0
+     - +9.2
+     - 17
+     - 0
+     - 45,852 synthesized, 52,868 placed without fill
+     - 8,866 cells, 23,986 macros

@@ -150,6 +150,7 @@ found that hold repair in ``shift`` padded the bridge crossings with up to
 crossing registers read the 200 ps between the core and APB trees as a hold
 miss, although in ``shift`` no D pin captures. That path then carried the
 design's worst setup slack in ``func`` (+68.0 ps against its 1.111 ns
-bound). The shift constraints now take no hold check from the registers of
+bound in the flow's extraction). Sign-off gave +85.3 ps of setup and +4.6 ps
+of hold on that layout. The shift constraints now take no hold check from the registers of
 one side of the bridge to the D pins of the other. The fixes went into the
 closing run, r06.

@@ -100,8 +100,8 @@ cannot slow the core clock, so 95 stays a survivor of the sign-off check.
 Results
 -------
 
-The same command on b7369ec (``mut_final``), whose bench is that of
-68c09fc::
+The same command on b170973 (``mut_final``), whose bench is that of
+4643978::
 
    PASS  bench        14 of 14 items passed, 90 s
    PASS  coverage     3 of 3 items passed, 96 s

@@ -85,3 +85,23 @@ record of each run is in the file named in the first column.
      - 0
      - 45,852 synthesized, 52,868 placed without fill
      - 8,866 cells, 23,986 macros
+   * - `r07_drc_windows.rst <r07_drc_windows.rst>`_
+     - e8c8d0f
+     - DRC only, 13 further draws
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in 391 of 693 windows
+     - as r06
+     - as r06
+   * - `r08_release.rst <r08_release.rst>`_
+     - e8c8d0f
+     - release sign-off, and GDS from a clean checkout
+     - +109.9
+     - 0
+     - +9.2
+     - 17
+     - 0
+     - 45,852 synthesized, 52,868 placed without fill
+     - 8,866 cells, 23,986 macros

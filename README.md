@@ -18,9 +18,13 @@ west, the four tree banks in the middle with the walker's logic below them,
 the match lists, and the price tables, lanes and cost window in the east,
 with the choices and the trace at the east edge.
 
-**Status: signed off.** The whole sign-off run r06 on commit 706e318 ended
-`SIGNOFF PASS hyrrokkin_lz: 28 passed`, and every own check of
-`make signoff_checks` passed. Nothing stands in `signoff/pending`.
+**Release 1.0 is commit e8c8d0f, and it is signed off.** On that commit
+`signoff run signoff/hyrrokkin_lz.toml --release` ended `SIGNOFF PASS
+hyrrokkin_lz: 29 passed`, and `make signoff` on a fresh clone with an empty
+build folder and HOME rebuilt everything to the GDS, byte for byte the same
+layout, and gave `SIGNOFF PASS` with the record check passing, in 23 minutes
+(run r08). Every own check of `make signoff_checks` passed. Nothing stands
+in `signoff/pending`.
 
 ## Targets
 
@@ -43,7 +47,7 @@ are estimates.
 | Grid share of tracks | M7 <= 30%, M6 <= 15% | M7 25.8%, M6 12.8% | r06 |
 | Static IR drop per rail | <= 3% | VDD 2.41% (16.9 mV), VSS 2.33% (16.3 mV) | r06 |
 | No shape on M8, M9, V7, V8 | none | none | r06 |
-| DRC and LVS | clean | 0 violations, LVS clean | r06, r07 |
+| DRC and LVS | clean | 0 violations in every run, LVS clean | r06, r07, r08 |
 | Size | about 50,000 instances | 45,865 synthesized cells; 52,868 routed cells and 11,868 taps and end caps | r04, r06 |
 
 The RTL is frozen at commit caa0352, which sets eight price lanes. The
@@ -67,8 +71,10 @@ Open and weak points:
 
 - The static drop keeps 0.59% of its 3% on VDD, and rests on the macros'
   estimated power.
-- The DRC deck runs on a fifth of the die's 693 windows in each run; run r07
-  adds further draws.
+- The DRC deck runs on a fifth of the die's 693 windows in each run.
+  Fourteen draws checked 391 windows (56%) with no violation, 355 of the 572
+  that are not wholly inside a macro (run r07). The other windows were not
+  checked.
 - The fakeram macros have no layout, so DRC and LVS see them as black boxes.
 - The sign-off command still counts mutants 10, 95 and 108 as survivors.
   `make mutant_proofs` proves that they change no output, 95 only for three

@@ -182,7 +182,7 @@ literal at 8 bits. Loading a table set goes as follows:
    until STATUS[0] reads 0.
 #. Write PRICE[0] to PRICE[342] (0x400 to 0x958) as needed. Each write ends
    when it is applied, which takes at most one chunk's pricing time (about
-   0.85 us at four lanes) plus the bridge.
+   0.59 us, 527 cycles) plus the bridge.
 #. Read the entries back if the driver wants to check them, then restart the
    DMA.
 

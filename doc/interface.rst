@@ -155,7 +155,7 @@ no chunk while a write waits, and a write waits while a chunk is priced, so
 every chunk is priced with one set of tables. ``apb_pready`` stays low until
 the write is applied, which takes at most one chunk's pricing time
 (256 x max(ceil(8 / PRICE_LANES), 2) core cycles plus a few, 527 at four
-lanes) plus the bridge.
+or eight lanes) plus the bridge.
 A read of PRICE[i] is served at once.
 
 

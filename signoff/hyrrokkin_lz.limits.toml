@@ -83,3 +83,9 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_cycles_per_position"
 max = 36.0
+
+# Outline: 1.6:1 at 48% starting utilization with eight price lanes,
+# die 328.320 x 205.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 67372.0

@@ -194,15 +194,83 @@ access                             by the second ``pclk`` edge after ``rst_n``
                                    the access may still end normally, with data
                                    read before the reset. A PRICE write that
                                    reached the table is undone, since the reset
-                                   restores the defaults.
-APB reset during an access         The access ends. A write in flight may or may
-                                   not have taken effect (order free).
+                                   restores the defaults. The core never
+                                   performs the cut access after its reset.
+APB reset during an access         The access ends. A write in flight takes
+                                   effect once or not at all (order free),
+                                   never twice and never after the first access
+                                   that follows the reset.
 Beats of the next page while       Not accepted: ``s_axis_tready`` stays low until
 the walker is still on this page   the walker has finished.
 Next page's tokens while this      Never in the same beat. The next page's
 page's last beat waits             tokens follow the beat with ``m_tok_last``.
 ================================== ===============================================
 
+
+Clocks of the register port
+===========================
+
+``pclk`` and ``clk`` are asynchronous. The register port works for any ratio
+and phase of the two clocks, each from 0 Hz up to its rated frequency
+(250 MHz for ``pclk``, 900 MHz for ``clk``), so the core may run slower than
+``pclk``. Either clock may stop while the other runs, and either reset may be
+asserted at any time, in any access phase, with either clock running or
+stopped. No rule below counts the edges of one clock against the other.
+
+The handshake has four phases: the APB side raises a request, the core
+answers into the held response and raises its acknowledge, the APB side takes
+the response and drops the request, and the core drops the acknowledge. Each
+reset puts its side into the state that waits for the other side to return to
+zero:
+
+* A core reset, or the APB reset as the core sees it through its own
+  synchronizer in ``clk`` (``u_apb_rst_clk_sync``), raises the core's
+  acknowledge and makes the core wait until it has sampled the request low.
+  The core starts no access before that, so an access cut by either reset is
+  never performed after it. A PRICE write that waits for its chunk boundary
+  still runs to the table, and the acknowledge stays high until it has.
+* An APB reset, or a core reset as the APB side sees it, drops the request.
+  The APB side then starts no request until it has sampled both the core's
+  reset state and the acknowledge low, in samples taken after the reset
+  began.
+
+A response is therefore always the answer to the request that the APB side
+holds, and every access is performed at most once.
+
+================================== ===============================================
+Case                               Outcome
+================================== ===============================================
+Access cut by a core reset         As in the table above: ``apb_pslverr`` high,
+                                   read data 0, no effect.
+Access cut by an APB reset         Ends with the reset; ``apb_pready``,
+                                   ``apb_pslverr`` and ``apb_prdata`` are low.
+                                   A write takes effect once or not at all.
+First access after an APB reset    Waits with ``apb_pready`` low until the core
+                                   has seen the reset, finished the cut access
+                                   and seen the request low, then ends normally.
+                                   It sees every register as the core holds it;
+                                   the tables, ERROR and PAGES keep their values.
+First access after a core reset    Ends at once with ``apb_pslverr`` high while
+                                   the APB side sees the core in reset (up to
+                                   the second ``pclk`` edge after ``rst_n``
+                                   rises). Later it waits with ``apb_pready``
+                                   low until the core is released (two ``clk``
+                                   edges after ``rst_n`` rises) and has seen
+                                   the request low, then ends normally and
+                                   reads reset values: PRICE defaults, ERROR 0,
+                                   PAGES 0.
+``clk`` stopped, ``rst_n`` high    An access waits with ``apb_pready`` low until
+                                   ``clk`` runs. The block has no time-out.
+``clk`` stopped, ``rst_n`` low     An access ends at once with ``apb_pslverr``
+                                   high, as in any core reset.
+``pclk`` stopped                   The core keeps running. An access in flight
+                                   finishes in the core and ends on the bus once
+                                   ``pclk`` runs again.
+================================== ===============================================
+
+An access that waits for the core adds, besides the core's own time, about
+three ``clk`` and three ``pclk`` periods, so with a slow core its length
+follows the core clock.
 
 Resets
 ======
@@ -220,53 +288,31 @@ word-valid flops and all control state. ``s_axis_tready`` and ``m_tok_valid``
 are low in reset and until the core's synchronizer releases it. After release
 the next beat accepted is byte 0 of a new page. The core is released two
 ``clk`` edges after ``rst_n`` rises, and the APB side sees it released two
-``pclk`` edges after, so no access reaches a core that is still in reset.
+``pclk`` edges after. An access that starts before the core is released
+waits for it (Clocks of the register port), so no access reaches a core that
+is still in reset.
 
 An APB reset alone ends the access in progress. ``apb_pready``,
 ``apb_pslverr`` and ``apb_prdata`` are low in reset. The core keeps running,
-and the tables, ERROR and PAGES keep their values. A write in flight may or may
-not have taken effect.
+and the tables, ERROR and PAGES keep their values. A write in flight takes
+effect once or not at all. The core sees the APB reset through
+``u_apb_rst_clk_sync``, a fourth synchronizer, clocked by ``clk`` and cleared
+by ``presetn``.
 
 Minimum length
 --------------
 
-Either reset must be held low for at least 16 ns, four ``pclk`` periods. The
-longest chain that a reset must clear is the four-phase handshake, whose two
-halves sit in different domains. We count the edges that must pass while the
-reset is low and give no credit for the two edges that each synchronizer adds
-at release, which is margin.
+Either reset must be held low for at least 16 ns, four ``pclk`` periods at the
+rated clock. Release 1.0 derived this length from the edges that the
+handshake needed to clear while the reset was low, at the rated clocks. Since
+release 1.1 each side waits for the other after a reset (Clocks of the
+register port), so the bridge needs no minimum length and works at any clock
+ratio. What remains is that the asynchronous clear of the synchronizer flops
+must see a clean pulse, far shorter than 16 ns, and each synchronizer holds
+its reset for two edges of its own clock after release, which gives every
+flop with a synchronous reset at least two edges in reset. The 16 ns rule is
+kept so that the tile's reset control is the same for both releases.
 
-For ``rst_n``:
-
-============================================================ ===============
-Term                                                         Time
-============================================================ ===============
-first ``pclk`` edge after assertion, at which the ``pclk``   1 pclk, 4.0 ns
-half drops its request
-dropped request through the core's two-flop request          2 clk, 2.2 ns
-synchronizer
-core acknowledge, cleared at the first ``clk`` edge, through 2 pclk, 8.0 ns
-the ``pclk`` half's two-flop acknowledge synchronizer
-total                                                        14.2 ns
-============================================================ ===============
-
-For ``presetn``:
-
-============================================================ ===============
-Term                                                         Time
-============================================================ ===============
-first ``pclk`` edge after assertion, at which the ``pclk``   1 pclk, 4.0 ns
-half drops its request
-dropped request through the core's request synchronizer,     3 clk, 3.3 ns
-then the core half lowers its acknowledge
-lowered acknowledge through the ``pclk`` half's              2 pclk, 8.0 ns
-acknowledge synchronizer
-total                                                        15.3 ns
-============================================================ ===============
-
-The core's clock gates need their latch to open with the enable that reset
-forces on, then two edges, about 2.8 ns in all, which fits inside the first
-chain. Both totals are under 16 ns.
 
 Core reset and the page stream
 ------------------------------

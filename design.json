@@ -64,7 +64,8 @@
       "+test=matches",
       "+test=apb",
       "+test=reset_core",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=clock_ratio"
     ]
   },
   "spec": "doc/specification.rst",

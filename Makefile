@@ -137,6 +137,7 @@ include flow/route.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/mutant_proofs.mk
+include flow/bridge_proof.mk
 
 versions:
 	@$(TOOL_VERSIONS)
@@ -148,7 +149,7 @@ CI_DIR := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Continuous integration: the bench and its checks, the proofs of the mutant
-# survivors, the flow through placement with its own checks, equivalence,
+# survivors and of the register bridge, the flow through placement with its own checks, equivalence,
 # and the early sign-off run on the placed DEF.
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
@@ -156,7 +157,7 @@ ci_function:
 ci_layout: place check_targets equiv
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place_detail.def -j $(THREADS) --out $(CI_DIR)/early
 
-ci: ci_function mutant_proofs ci_layout
+ci: ci_function mutant_proofs bridge_proof ci_layout
 	@echo "ci: all checks passed"
 
 # Sign-off: the whole layout to GDS, equivalence of the routed netlist with

@@ -7,9 +7,12 @@ working concrete cases through it. Each row below is a fault shown with such a
 case, the fix that went into the plan, and the testbench run or flow run that
 must cover it. Rows R1 to R13 come from the plan review, rows S1 and S2
 from a second review of the changed architecture, row C1 from the review
-of a change made during layout, and rows F1 to F6 from the review of the
+of a change made during layout, rows F1 to F6 from the review of the
 floorplan at eight lanes (outline, price region, bump lattice and hold
-margin, run r04).
+margin, run r04), and rows B1 to B8 from the review of the register port's
+change for any clock ratio, which release 1.1 brings as a functional ECO
+(run r09). B1 is the fault that started the change. B2 and B3 came from
+the bridge's proof, and B4 to B8 from the review of the changed design.
 
 .. list-table::
    :header-rows: 1
@@ -227,3 +230,89 @@ margin, run r04).
        and state that hold inside the block may read up to about 6 ps
        worse in a flat check of the tile. 10 ps stays the repair target.
      - sign-off slack at FF in both modes, run r06
+   * - B1
+     - With ``clk`` at 100 MHz against ``pclk`` at 250 MHz, an APB reset in
+       mid-access drops the request for fewer core edges than the request
+       synchronizer needs, and clears the acknowledge synchronizer. The
+       next request meets the old acknowledge and takes the old response.
+     - high
+     - Each reset leaves its side waiting for the other: the core raises
+       ``ack`` in either reset and lowers it only after a real sample of the
+       request low, sees the APB reset through ``u_apb_rst_clk_sync``, and
+       sends its reset state back to ``pclk``, where no request starts until
+       that and ``ack`` read low.
+     - bench run ``clock_ratio``, ``make bridge_proof`` (fails on 1.0's
+       sources), proof of mutant 95 without bounds
+   * - B2
+     - A core reset that begins and ends between two ``pclk`` edges, with
+       the core back out of reset and ``ack`` low before the next edge,
+       lets the APB side start a request on copies taken before the reset.
+       It drops the request with ``apb_pslverr`` at the next edge, but the
+       core has seen it and serves it.
+     - high
+     - ``start`` is also held back by ``core_in_reset`` itself. Where that
+       rises at the edge, the core is still in reset when the request
+       arrives and never serves it.
+     - ``make bridge_proof`` (``access_after_cut``)
+   * - B3
+     - The acknowledge and the core side's reset state reach ``pclk``
+       through two synchronizers. If the acknowledge's one still shows the
+       low from before a reset while the other already shows the release,
+       the acknowledge that the reset raised answers the next request. Only
+       the skew bound on crossings kept it apart.
+     - medium
+     - ``reset_pending`` keeps the core side's reset state high until the
+       cycle after ``ack`` has fallen, so a released sample can never come
+       with a stale low.
+     - ``make bridge_proof`` with either synchronizer free to take the old
+       value of a changed input
+   * - B4
+     - With the bus idle after an ERROR clear, ``presetn`` falls and the raw
+       ``apb_rst`` reaches ``u_req_sync`` before a ``clk`` edge and ``ack``
+       after it (55.4 against 64.4 ps on the routed layout at SS, a window
+       of about 9 ps at every edge). The core then sees a request and no
+       acknowledge and serves the held clear again, so an error set since
+       is lost. A PRICE write that a core reset cut is applied after it.
+     - high
+     - The APB reset acts in ``clk`` through ``apb_reset_seen``, one flop
+       that samples it, so ``ack`` and ``u_req_sync`` take it at the same
+       edge. The raw ``apb_rst`` stays in the term sent to ``pclk`` for a
+       stopped ``clk``.
+     - ``make bridge_proof`` (``repeated_access``); the proof does not model
+       separate arrival of one reset at two flops, which the single flop
+       removes by construction
+   * - B5
+     - The final netlist of the ECO could not be proved equal to the new
+       RTL in one step: the checker found no pairing of its registers with
+       the new RTL's reference and ended undecided.
+     - high
+     - Two proofs: the final netlist against the synthesis of the new RTL,
+       and that synthesis against the new RTL. A control, the release 1.0
+       netlist against the new synthesis, is found to differ.
+     - ``make equiv``; sign-off ``equiv`` and ``rtl``
+   * - B6
+     - The interface said the APB side sees the core released two ``pclk``
+       edges after ``rst_n`` rises, but ``apb_pready`` and ``apb_pslverr``
+       follow ``core_reset_seen``, which falls after the third edge, or the
+       fourth where ``rst_n`` rises within a setup time of an edge. The
+       same edge applies to the rule for ``rst_n`` falling.
+     - low
+     - The interface gives both windows with the extra edge.
+     - bench run ``clock_ratio``
+   * - B7
+     - The interface said the core starts no access once a reset has
+       reached it, but an access seen at the edge where the core first acts
+       on the APB reset still starts.
+     - low
+     - The interface says that an access can start up to the second
+       ``clk`` edge after ``presetn`` falls, and takes effect once.
+     - ``make bridge_proof`` (``access_after_cut``, counted from that edge)
+   * - B8
+     - The specification called the term sent back to ``pclk`` glitch-free,
+       but it can dip where a new reset arrives exactly as
+       ``reset_pending`` falls.
+     - low
+     - None needed in the design: a sample of the dip reads as the state
+       before the new reset, which holds the APB side back by itself. The
+       specification and the crossing entry say so.
+     - sign-off ``crossings`` (listed entry)

@@ -189,10 +189,13 @@ reset                              ``apb_pready`` and ``apb_pslverr`` high, read
                                    data 0, no effect.
 Core reset asserted during an APB  Ends with ``apb_pslverr`` high and no effect
 access                             by the second ``pclk`` edge after ``rst_n``
-                                   falls, because the APB side samples the
-                                   asynchronous reset once. At the first edge
-                                   the access may still end normally, with data
-                                   read before the reset. A PRICE write that
+                                   falls (the third where ``rst_n`` falls within
+                                   a setup time of a ``pclk`` edge), because the
+                                   APB side samples the asynchronous reset once.
+                                   Where the APB side is still in its own reset
+                                   then, the edges count from its release.
+                                   At the first edge the access may still end
+                                   normally, with data read before the reset. A PRICE write that
                                    reached the table is undone, since the reset
                                    restores the defaults. The core never
                                    performs the cut access after its reset.
@@ -223,12 +226,15 @@ the response and drops the request, and the core drops the acknowledge. Each
 reset puts its side into the state that waits for the other side to return to
 zero:
 
-* A core reset, or the APB reset as the core sees it through its own
-  synchronizer in ``clk`` (``u_apb_rst_clk_sync``), raises the core's
+* A core reset, or the APB reset as the core sees it, raises the core's
   acknowledge and makes the core wait until it has sampled the request low.
-  The core starts no access before that, so an access cut by either reset is
-  never performed after it. A PRICE write that waits for its chunk boundary
-  still runs to the table, and the acknowledge stays high until it has.
+  The core sees the APB reset through its own synchronizer in ``clk``
+  (``u_apb_rst_clk_sync``) and a flop behind it, so it acts on it at the
+  second ``clk`` edge after ``presetn`` falls. An access that the core starts
+  up to that edge still takes effect once, and none starts later, so an
+  access cut by either reset is never performed after the reset has reached
+  the core. A PRICE write that waits for its chunk boundary still runs to the
+  table, and the acknowledge stays high until it has.
 * An APB reset, or a core reset as the APB side sees it, drops the request.
   The APB side then starts no request until it has sampled both the core's
   reset state and the acknowledge low, in samples taken after the reset
@@ -251,16 +257,19 @@ First access after an APB reset    Waits with ``apb_pready`` low until the core
                                    It sees every register as the core holds it;
                                    the tables, ERROR and PAGES keep their values.
 First access after a core reset    Ends at once with ``apb_pslverr`` high while
-                                   the APB side sees the core in reset (up to
-                                   the second ``pclk`` edge after ``rst_n``
-                                   rises). Later it waits with ``apb_pready``
+                                   the APB side sees the core in reset, which
+                                   is up to the third ``pclk`` edge after
+                                   ``rst_n`` rises (the fourth where ``rst_n``
+                                   rises within a setup time of an edge). Later it waits with ``apb_pready``
                                    low until the core is released (two ``clk``
                                    edges after ``rst_n`` rises) and has seen
                                    the request low, then ends normally and
                                    reads reset values: PRICE defaults, ERROR 0,
                                    PAGES 0.
-``clk`` stopped, ``rst_n`` high    An access waits with ``apb_pready`` low until
-                                   ``clk`` runs. The block has no time-out.
+``clk`` stopped, ``rst_n`` high    Every access presented after ``clk`` stopped,
+                                   whatever its address, waits with
+                                   ``apb_pready`` low until ``clk`` runs. The
+                                   block has no time-out.
 ``clk`` stopped, ``rst_n`` low     An access ends at once with ``apb_pslverr``
                                    high, as in any core reset.
 ``pclk`` stopped                   The core keeps running. An access in flight
@@ -268,9 +277,11 @@ First access after a core reset    Ends at once with ``apb_pslverr`` high while
                                    ``pclk`` runs again.
 ================================== ===============================================
 
-An access that waits for the core adds, besides the core's own time, about
-three ``clk`` and three ``pclk`` periods, so with a slow core its length
-follows the core clock.
+A register access takes, besides the core's own time, about three ``clk``
+and three ``pclk`` periods, and an access that follows another at once about
+twice that, because it waits for the previous handshake to return to zero.
+With a slow core its length follows the core clock (about 24 ``pclk``
+periods for back-to-back PRICE reads with ``clk`` at 100 MHz).
 
 Resets
 ======
@@ -287,13 +298,15 @@ the price tables to their defaults, and clears ERROR, PAGES, the head table's
 word-valid flops and all control state. ``s_axis_tready`` and ``m_tok_valid``
 are low in reset and until the core's synchronizer releases it. After release
 the next beat accepted is byte 0 of a new page. The core is released two
-``clk`` edges after ``rst_n`` rises, and the APB side sees it released two
-``pclk`` edges after. An access that starts before the core is released
+``clk`` edges after ``rst_n`` rises, and the APB side ends accesses with
+``apb_pslverr`` up to the third ``pclk`` edge after. An access that starts before the core is released
 waits for it (Clocks of the register port), so no access reaches a core that
 is still in reset.
 
 An APB reset alone ends the access in progress. ``apb_pready``,
-``apb_pslverr`` and ``apb_prdata`` are low in reset. The core keeps running,
+``apb_pslverr`` and ``apb_prdata`` are low in reset, which the APB side
+leaves two ``pclk`` edges after ``presetn`` rises. An access presented before
+then waits for it. The core keeps running,
 and the tables, ERROR and PAGES keep their values. A write in flight takes
 effect once or not at all. The core sees the APB reset through
 ``u_apb_rst_clk_sync``, a fourth synchronizer, clocked by ``clk`` and cleared

@@ -582,16 +582,20 @@ stalled gate still see edges and reset. Without it, a trace gated off with
 ``apb_clk`` has its own small tree from the south edge. The only crossings are
 the APB bridge and the resets. The bridge passes request and acknowledge
 through two-flop ``lz_sync`` synchronizers, with address, write data and read
-data held stable in registers that have no reset. The core reset reaches the
-``pclk`` domain through ``u_core_rst_pclk_sync``. Every path that crosses
-between the domains is bounded to one core period (1.111 ns).
+data held stable in registers that have no reset, and passes the core side's
+reset state back to ``pclk`` through a third. The core reset reaches the
+``pclk`` domain through ``u_core_rst_pclk_sync``, and the APB reset reaches
+the core side of the bridge through ``u_apb_rst_clk_sync``. Every path that
+crosses between the domains is bounded to one core period (1.111 ns).
 
 Resets
 ------
 
 ``rst_n`` and ``presetn`` are active low, asserted asynchronously and released
 by a two-flop ``lz_reset_sync`` in their own domain (``u_core_rst_sync``,
-``u_apb_rst_sync``). Those synchronizers hold the only asynchronous flops, and
+``u_apb_rst_sync``) and in the other domain where the bridge needs it
+(``u_core_rst_pclk_sync``, ``u_apb_rst_clk_sync``). Those four synchronizers
+hold the only asynchronous flops, and
 every other flop uses a synchronous reset from them, because no ASAP7 scan flop
 has an asynchronous reset. ``scan_mode`` holds the synchronizer outputs
 released. What each reset does on its own, and its minimum length of 16 ns,
@@ -973,4 +977,36 @@ into ``pclk`` by ``u_apb_bridge/u_ack_sync``. Address, write data and read
 data are held in registers without reset and are used only when the
 synchronized handshake says they are stable. The APB side samples the core's
 reset state once per ``pclk`` cycle into ``core_reset_seen`` and acts on that
-copy only.
+copy, and it also starts no request while ``core_in_reset`` is high.
+
+Since release 1.1 the handshake holds for any ratio of the two clocks. Each
+reset leaves its side waiting for the other to return to zero. In a core
+reset or in the APB reset (``apb_rst``, from ``u_apb_rst_clk_sync``) the core
+half raises ``ack``, and ``u_req_sync`` holds 1, so that ``ack`` falls only
+after a real sample of the request low. The APB reset acts there through
+``apb_reset_seen``, a flop that samples ``apb_rst``, because the raw
+asynchronous assertion could reach ``u_req_sync`` before an edge and ``ack``
+after it, and the core would then serve the last access again. An access
+can start at the edge where the core first reads ``apb_reset_seen`` high, but
+none later. A PRICE write that waits for its
+chunk runs to ``tbl_ack`` first, with ``ack`` still high. ``reset_pending``
+is set in either reset and clears in the cycle after ``ack`` has fallen.
+``rst | apb_rst | apb_reset_seen | reset_pending`` goes to ``pclk`` through
+``u_core_side_reset_sync``, which holds 1 in the APB reset, and the APB side
+starts no request until it reads both that and the acknowledge low. Because
+the core side's reset state falls only after ``ack`` has, a sample that shows
+it low cannot come with a low ``ack`` from before the reset. Register
+accesses take two ``clk`` and two ``pclk`` cycles more after a reset and
+none more otherwise.
+
+The raw ``apb_rst`` is part of that term so that ``pclk`` sees the APB reset
+also while ``clk`` is stopped. ``rst`` and ``apb_rst`` rise at once with their
+pins and fall on a ``clk`` edge at least two edges later, by when
+``apb_reset_seen`` or ``reset_pending`` is already set, and
+``reset_pending`` falls on a ``clk`` edge after the others. The term can dip
+for an instant only where a new reset arrives exactly as ``reset_pending``
+falls. A sample of that dip reads as the state before the new reset, and the
+new reset holds the request back on the APB side through ``core_in_reset``
+or ``prst``, so the dip does no harm. The proof of the bridge (``make bridge_proof``)
+checks the handshake with both clocks, both resets and the APB master free,
+and with any synchronizer allowed to take the old value of a changed input.

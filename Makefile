@@ -9,6 +9,11 @@ KIT_DIR ?= $(FLOW_HOME)/platforms/asap7
 PDK_DIR ?= $(PDK_ROOT)/asap7
 
 RTL_FILES ?= rtl/lz_pkg.sv $(filter-out rtl/lz_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The layout up to its last repair is release 1.0's, built from its sources:
+# the register port's files of 1.0 stand in for their namesakes. The new RTL
+# reaches the layout through the functional ECO stage (flow/route.mk).
+BASE_RTL_DIR := flow/eco/base_rtl
+BASE_RTL_FILES ?= $(foreach file,$(RTL_FILES),$(or $(wildcard $(BASE_RTL_DIR)/$(notdir $(file))),$(file)))
 SDC_FILE ?= constraints/func.sdc
 SDC_DIR ?= $(patsubst %/,%,$(dir $(SDC_FILE)))
 SDC_FILES ?= $(sort $(wildcard $(SDC_DIR)/*.sdc) $(SDC_FILE))
@@ -91,14 +96,19 @@ KIT_FILES := $(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS) $(foreach tag,$(patsubst %VT
 $(eval $(call stamp_rule,kit,$(KIT_FILES),KIT_DIR))
 
 # Synthesis
-SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) $(TOOLS_DIR)/synth.tcl $(TECH_LEF) $(STAMP_DIR)/kit.hash
-$(eval $(call stamp_rule,synth,$(SYNTH_INPUTS),TOP RTL_FILES SDC_FILE SYNTH_VTS SYNTH_VERSION))
+SYNTH_INPUTS = $(SDC_FILES) $(TOOLS_DIR)/synth.tcl $(TECH_LEF) $(STAMP_DIR)/kit.hash
+$(eval $(call stamp_rule,synth,$(BASE_RTL_FILES) $(SYNTH_INPUTS),TOP BASE_RTL_FILES SDC_FILE SYNTH_VTS SYNTH_VERSION))
 
-$(NETLIST): $(STAMP_DIR)/synth.hash
-	@mkdir -p $(SYNTH_DIR)
-	$(call run_stage,synth,SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_RTL="$(RTL_FILES)" \
+# run_synth NAME FOLDER RTL_FILES
+define run_synth
+	@mkdir -p $(2)
+	$(call run_stage,$(1),SYNTH_TOP=$(TOP) SYNTH_OUT=$(2) SYNTH_RTL="$(3)" \
 	  SYNTH_SDC=$(SDC_FILE) SYNTH_SDC_DIR=$(SDC_HELPER_DIR) SYNTH_CELL_LIBS="$(SYNTH_CELL_LIBS)" \
 	  SYNTH_MACRO_LIBS="$(SYNTH_MACRO_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" $(SYNTH))
+endef
+
+$(NETLIST): $(STAMP_DIR)/synth.hash
+	$(call run_synth,synth,$(SYNTH_DIR),$(BASE_RTL_FILES))
 
 # Layout stages, each reading the database of the one before
 FLOW_COMMON := flow/settings.tcl flow/scripts/common.tcl $(TECH_LEF) $(STAMP_DIR)/kit.hash
@@ -126,12 +136,27 @@ check_targets: $(LAYOUT_DIR)/6_place_detail.odb
 	  CHECK_FLOORPLAN_DEF=$(LAYOUT_DIR)/1_floorplan.def $(LAYOUT) flow/checks/floorplan_targets.tcl)
 	@grep -E "^(PASS|FAIL)" $(LOG_DIR)/check_targets.log
 
-# Equivalence of a placed netlist with the RTL
-EQUIV_STAGE ?= 6_place_detail
+# Equivalence of a layout's netlist with the RTL
+# A netlist from before the functional ECO is proved equal to release 1.0's
+# RTL. The final netlist is proved equal to the synthesis of the new RTL,
+# which is proved equal to the new RTL, because the checker finds no pairing
+# of the final netlist's registers with the new RTL's reference directly.
+EQUIV_STAGE ?= final
+EQUIV_LIBS = "$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)"
+ifeq ($(filter final 12_func_eco,$(EQUIV_STAGE)),)
 equiv: $(LAYOUT_DIR)/$(EQUIV_STAGE).odb
 	$(call run_stage,equiv_job,$(EQUIV_JOB) $(EQUIV_DIR) $(TOP) $(LAYOUT_DIR)/$(EQUIV_STAGE).v \
-	  "$(RTL_FILES)" "$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS)" $(SYNTH_DIR)/stages)
+	  "$(BASE_RTL_FILES)" $(EQUIV_LIBS) $(SYNTH_DIR)/stages)
 	$(call run_stage,equiv,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml)
+else
+equiv: $(LAYOUT_DIR)/$(EQUIV_STAGE).odb $(ECO_NETLIST)
+	$(call run_stage,equiv_job_synth,$(EQUIV_JOB) $(EQUIV_DIR)/synth $(TOP) $(ECO_NETLIST) \
+	  "$(RTL_FILES)" $(EQUIV_LIBS) $(ECO_SYNTH_DIR)/stages)
+	$(call run_stage,equiv_synth,cd $$(realpath $(EQUIV_DIR)/synth) && $(EQUIV) job.yaml)
+	$(call run_stage,equiv_job_layout,$(EQUIV_JOB) $(EQUIV_DIR)/layout $(TOP) $(LAYOUT_DIR)/$(EQUIV_STAGE).v \
+	  "$(RTL_FILES)" $(EQUIV_LIBS) "" $(ECO_NETLIST))
+	$(call run_stage,equiv_layout,cd $$(realpath $(EQUIV_DIR)/layout) && $(EQUIV) job.yaml)
+endif
 
 include flow/route.mk
 include flow/handoff.mk
@@ -149,13 +174,14 @@ CI_DIR := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Continuous integration: the bench and its checks, the proofs of the mutant
-# survivors and of the register bridge, the flow through placement with its own checks, equivalence,
-# and the early sign-off run on the placed DEF.
+# survivors and of the register bridge, the whole flow with the functional ECO, the own checks of the
+# placement, equivalence of the final netlist, and the early sign-off run on
+# the final DEF.
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
 
-ci_layout: place check_targets equiv
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place_detail.def -j $(THREADS) --out $(CI_DIR)/early
+ci_layout: route check_targets equiv
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/final.def -j $(THREADS) --out $(CI_DIR)/early
 
 ci: ci_function mutant_proofs bridge_proof ci_layout
 	@echo "ci: all checks passed"

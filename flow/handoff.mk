@@ -147,3 +147,12 @@ handoff: handoff_views
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	  if [ -n "$$failed" ]; then echo "FAIL handoff:$$failed"; exit 1; fi; \
 	  echo "PASS handoff: every view read back"
+
+# The views against those of an earlier release, built by make handoff from
+# its commit: pins, abstract, bump list and both timing models
+HANDOFF_REFERENCE ?=
+.PHONY: handoff_compare
+handoff_compare: $(HANDOFF_FILES)
+	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff_compare: set HANDOFF_REFERENCE to the earlier views"; exit 1; }
+	python3 flow/scripts/handoff_compare.py $(HANDOFF_REFERENCE) $(HANDOFF_DIR) --top $(TOP) \
+	  --models "$(HANDOFF_MODEL_CORNERS)" --report $(HANDOFF_REPORT_DIR)/compare.rpt

@@ -8,7 +8,7 @@ the controller's APB on its south side. It is delivered as one flat hard
 block, ``hyrrokkin_lz``, on the seven-layer ASAP7 stack. The ports and
 registers are specified in the interface specification. These notes cover
 what the engine tile must provide and expect. Figures come from the closing
-sign-off run r06 unless a line names another run. Figures that rest on the
+sign-off run r09 of release 1.1 unless a line names another run. Figures that rest on the
 SRAMs' typical-only views or on the specification's macro power are
 estimates.
 
@@ -65,14 +65,52 @@ The port budgets count from the mean register arrival, so a tile that taps
 the spine for each engine at the same point sees the same interface timing
 in every engine.
 
-``pclk`` (250 MHz) may have any phase relation to ``clk``, because every
-crossing is synchronized inside. The bridge was proved for three to four
-``clk`` edges per ``pclk`` edge, which the specified 900 and 250 MHz give
-(run r05). With a core clock slower than ``pclk``, an APB reset in the middle
-of an access can leave an acknowledge that answers the next request, so the
-tile must not run ``clk`` slower than ``pclk``. In scan shift one 100 MHz
-clock drives both ``clk`` and ``pclk``.
+``pclk`` (up to 250 MHz) and ``clk`` (up to 900 MHz) may run at any ratio
+and phase, and either may stop while the other runs. Since release 1.1 the
+register bridge waits for the other side after either reset, so the tile
+needs no rule between the two clocks: the bench run ``clock_ratio`` (core
+clock at 100, 40, 240 to 260 and 900 MHz against 250 MHz, ``pclk`` at
+125 MHz, either clock stopped) and ``make bridge_proof`` (both clocks free)
+pass, run r09. Release 1.0 asked the tile never to run ``clk`` slower than
+``pclk``, and that rule is gone. With ``clk`` stopped and ``rst_n`` high,
+register accesses wait with ``apb_pready`` low until ``clk`` runs. In scan
+shift one 100 MHz clock drives both ``clk`` and ``pclk``.
 
+
+Release 1.1
+===========
+
+Release 1.1 changes only the register port, as a functional ECO on the
+release 1.0 layout (run r09). What the tile builds on stays as it was: the
+outline, the 465 pins and their order and shapes, the macros, the bump list,
+the grid and the clock tree, which only gains six flops and loses one. The
+abstract, the DEF's pin list and the bump list compare equal to 1.0's
+(``make handoff_compare``).
+
+The timing views change only at the APB side:
+
+=========================================== ================ ================
+Arc                                         slow             fast
+=========================================== ================ ================
+``apb_prdata`` from ``pclk``                up to 43.5 ps    up to 19.2 ps
+``apb_psel`` hold                           35.1 ps          19.7 ps
+``apb_paddr``, ``apb_pwdata`` setup, hold   up to 22.7 ps    up to 9.3 ps
+``apb_pready``, ``apb_pslverr``             up to 11.7 ps    up to 6.0 ps
+every ``clk`` port                          up to 1.4 ps     up to 0.6 ps
+=========================================== ================ ================
+
+The APB figures come from the rebuilt logic and from its load on the APB
+reset's gating, so the tile must time the APB interface with the 1.1 views.
+It keeps over 1.8 ns of slack against its budgets. One arc is new:
+``presetn`` against ``clk``, since ``presetn`` now also clears
+``u_apb_rst_clk_sync``, and the reset bound of the tile's constraints
+applies to it as to ``rst_n``.
+
+The register map and the ID value (0x4C5A_0001) are those of 1.0. The first
+register access after a reset now waits until the core side has seen the
+reset and the request low, a few ``clk`` and ``pclk`` cycles, and an access
+that a reset cuts is performed once or not at all (interface specification,
+Clocks of the register port).
 
 Timing at the tile
 ==================
@@ -84,7 +122,8 @@ delay of the resets. The tile's constraints must apply them. The block keeps
 sign-off, and its repair aims at 10 ps, because a flat check of the tile can
 read the block's internal hold a few picoseconds worse than the block alone
 (the tile's clock driver and wires change the slew at ``clk``). Setup keeps
-+109.9 ps at SS in ``func``.
++102.9 ps at SS in ``func``, on the path to ``scan_out[2]``; the core logic's
+worst path keeps the +109.9 ps of release 1.0.
 
 
 Resets
@@ -161,9 +200,11 @@ to within 0.59% of the supply on VDD and 0.67% on VSS for a chip limit of
 Scan
 ====
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 11,825
-scan flops: chain 0 has 1,479, the others 1,478. None inverts. Chain 2 holds
-the 61 flops of the ``pclk`` domain at its end, behind one lockup latch, so a
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 11,828
+scan flops: chain 0 has 1,479, chain 2 has 1,481 and the others 1,478. None
+inverts, since chain 2's odd length is made up by an inverter ahead of its
+end cell. Chain 2 holds the 63 flops of the ``pclk`` domain at its end,
+behind one lockup latch, so a
 single scan clock on ``clk`` and ``pclk`` shifts every chain. While the chains
 shift, ``scan_mode`` and ``scan_en`` are high. ``scan_mode`` holds the reset
 synchronizers released and the clock gates enabled, and must be low in

@@ -23,9 +23,11 @@ This document fixes every rule that the reference model and the testbench
 need. The ports, the registers and what happens when requests collide are
 specified in the interface specification.
 
-The RTL is frozen at commit caa0352, which sets eight price lanes. The first
-freeze, at 2f0f460, had two lanes, because the first synthesis counted the
-placed taps and end caps into the design's size. A later change to ``rtl/``
+The RTL is frozen at commit cda9508, which makes the register port correct at
+any ratio of the two clocks (release 1.1, run r09, review rows B1 to B8). The
+freeze before it, at caa0352, set eight price lanes, and the first, at
+2f0f460, had two lanes, because the first synthesis counted the placed taps
+and end caps into the design's size. A later change to ``rtl/``
 needs a reason from a sign-off report, a review or a failing test, and is
 recorded in ``runs/``.
 

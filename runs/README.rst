@@ -8,8 +8,8 @@ the fast corner. Overflow is global routing's, and DRC counts sign-off's
 violations.
 
 ``signoff.csv`` is generated: ``signoff run signoff/hyrrokkin_lz.toml
---record`` writes it from the whole run of r06, and later runs are held to
-its figures. The
+--record`` writes it from the whole run of r09 (r06 before release 1.1),
+and later runs are held to its figures. The
 record of each run is in the file named in the first column.
 
 .. list-table::
@@ -105,3 +105,14 @@ record of each run is in the file named in the first column.
      - 0
      - 45,852 synthesized, 52,868 placed without fill
      - 8,866 cells, 23,986 macros
+   * - `r09_functional_eco.rst <r09_functional_eco.rst>`_
+     - f05f6bd
+     - functional ECO of the register port on the release layout, whole
+       sign-off, SIGNOFF PASS
+     - +102.9
+     - 0
+     - +9.2
+     - not run (incremental)
+     - 0
+     - 45,746 synthesized, 52,882 placed without fill
+     - 8,868 cells, 23,986 macros

@@ -45,7 +45,7 @@ def def_pins(path):
 
 
 def liberty_arcs(path):
-    """Every number of every timing table, by pin, arc and table."""
+    """Timing groups by pin, related pin, type and condition, each a dict of tables."""
     text = path.read_text()
     arcs = {}
     attributes = {}
@@ -55,19 +55,25 @@ def liberty_arcs(path):
         attributes[name] = {key: value for key, value in
                             re.findall(r"^\s*(direction|capacitance|max_transition|max_capacitance)\s*:\s*([^;]+);",
                                        own_text(body), flags=re.M)}
-        seen = {}
         for timing in re.finditer(r"timing\(\)\s*\{", body):
             group = group_body(body, timing.end() - 1)
             related = re.search(r'related_pin\s*:\s*"([^"]+)"', group)
             kind = re.search(r"timing_type\s*:\s*(\w+)", group)
             condition = "cond" if "sdf_cond" in group else "plain"
             key = (name, related.group(1) if related else "", kind.group(1) if kind else "", condition)
-            index = seen.get(key, 0)
-            seen[key] = index + 1
+            tables = {}
             for table in re.finditer(r"(\w+)\(\w*\)\s*\{\s*values\((.*?)\);", group, flags=re.S):
-                numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", table.group(2))]
-                arcs[key + (index, table.group(1))] = numbers
+                tables[table.group(1)] = [float(value) for value in
+                                          re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", table.group(2))]
+            arcs.setdefault(key, []).append(tables)
     return arcs, attributes
+
+
+def group_change(old, new):
+    """Largest change of any number between two timing groups, or None where the tables differ in shape."""
+    if set(old) != set(new) or any(len(old[name]) != len(new[name]) for name in old):
+        return None
+    return max((abs(a - b) for name in old for a, b in zip(old[name], new[name])), default=0.0)
 
 
 def group_body(text, brace):
@@ -158,28 +164,38 @@ def main():
         only_old = sorted(set(old_arcs) - set(new_arcs))
         only_new = sorted(set(new_arcs) - set(old_arcs))
         worst = {}
+        reshaped = 0
         for key in set(old_arcs) & set(new_arcs):
-            old, new = old_arcs[key], new_arcs[key]
-            if len(old) != len(new):
-                worst[key] = float("inf")
-                continue
-            delta = max((abs(a - b) for a, b in zip(old, new)), default=0.0)
-            if delta > 0:
-                worst[key] = delta
+            # Each new group is set against the old group of the same arc
+            # that it is closest to, since the writer may order them anew.
+            for group in new_arcs[key]:
+                changes = [change for change in (group_change(old, group) for old in old_arcs[key])
+                           if change is not None]
+                if not changes:
+                    reshaped += 1
+                    continue
+                change = min(changes)
+                if change > 0:
+                    worst[key] = max(worst.get(key, 0.0), change)
+            if len(new_arcs[key]) != len(old_arcs[key]):
+                reshaped += 1
         attribute_changes = sorted(name for name in set(old_attributes) | set(new_attributes)
                                    if old_attributes.get(name) != new_attributes.get(name))
         by_pin = {}
         for key, delta in worst.items():
             by_pin[key[0]] = max(by_pin.get(key[0], 0.0), delta)
         largest = max(worst.values(), default=0.0)
-        lines.append(f"{corner} model: {len(new_arcs)} tables of {len(new_attributes)} pins; "
-                     f"{len(only_old)} only in the reference, {len(only_new)} only in the current; "
+        lines.append(f"{corner} model: {sum(len(groups) for groups in new_arcs.values())} timing groups of "
+                     f"{len(new_attributes)} pins; {len(only_old)} arcs only in the reference, "
+                     f"{len(only_new)} only in the current, {reshaped} groups of another shape; "
                      f"{len(by_pin)} pins with changed numbers, largest change {largest:.2f} ps; "
                      f"{len(attribute_changes)} pins with changed attributes")
         for pin, delta in sorted(by_pin.items(), key=lambda item: -item[1])[:12]:
             lines.append(f"  {pin:24s} {delta:8.2f} ps")
         for key in (only_old + only_new)[:10]:
-            lines.append(f"  arc {'removed' if key in only_old else 'added'}: {key}")
+            lines.append(f"  arc {'removed' if key in only_old else 'added'}: {' '.join(key)}")
+        for name in attribute_changes[:6]:
+            lines.append(f"  attributes of {name}: {old_attributes.get(name)} -> {new_attributes.get(name)}")
 
     args.report.parent.mkdir(parents=True, exist_ok=True)
     if faults:

@@ -116,3 +116,13 @@ record of each run is in the file named in the first column.
      - 0
      - 45,746 synthesized, 52,882 placed without fill
      - 8,868 cells, 23,986 macros
+   * - `r10_release.rst <r10_release.rst>`_
+     - 712fcf0
+     - release sign-off of 1.1, and GDS from a clean checkout
+     - +102.9
+     - 0
+     - +9.2
+     - as r09
+     - 0
+     - 45,746 synthesized, 52,882 placed without fill
+     - 8,868 cells, 23,986 macros

@@ -20,7 +20,14 @@ west, the four tree banks in the middle with the walker's logic below them,
 the match lists, and the price tables, lanes and cost window in the east,
 with the choices and the trace at the east edge.
 
-**Release 1.1** makes the register port correct at any ratio and phase of
+**Release 1.1 is commit 712fcf0, and it is signed off.** On that commit
+`signoff run signoff/hyrrokkin_lz.toml --release` ended `SIGNOFF PASS
+hyrrokkin_lz: 30 passed`, and `make signoff SIGNOFF_ARGS=--release` on a
+fresh clone with an empty build folder and HOME rebuilt the 1.0 layout and
+the ECO to the GDS, byte for byte the same layout, and gave `SIGNOFF PASS`
+with the record check passing (run r10).
+
+Release 1.1 makes the register port correct at any ratio and phase of
 the two clocks, with either reset at any time and either clock stopped.
 Release 1.0 asked the tile never to run the core clock slower than `pclk`,
 because an APB reset could then leave an acknowledge that answered the next
@@ -151,10 +158,14 @@ release 1.0 layout from its sources, then the functional ECO
 (`flow/eco/base_rtl` holds the register port's 1.0 files, `make
 base_rtl_check` compares them with commit e8c8d0f). It proves the final
 netlist equal to the RTL, runs the own checks (`make signoff_checks`) and
-then the whole sign-off command. On this project's 15-core machine it took
-24 minutes in the project's checkout (run r09), most of it in the command's
-mutants, DRC, power and drop checks, which run with eight threads
-(`SIGNOFF_THREADS`). `make handoff_compare HANDOFF_REFERENCE=DIR` compares
+then the whole sign-off command. On this project's machine, with 15 cores,
+it took 24 minutes in the project's checkout (run r09) and 24 minutes on a
+fresh clone with an empty build folder and HOME (run r10, with another
+four-thread job beside it), most of it in the command's mutants, DRC, power
+and drop checks, which run with eight threads (`SIGNOFF_THREADS`). A fresh
+clone of af5af5c run by a new user took 71 minutes on a 15-core machine for
+the same result, so plan on up to about 75 minutes where the machine is
+shared or slower. `make handoff_compare HANDOFF_REFERENCE=DIR` compares
 the views with an earlier release's. `make handoff`, after `make signoff` on the same layout, builds
 the views for chip integration into `build/handoff/` and reads each one back
 against the layout in about a minute (see

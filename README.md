@@ -12,9 +12,9 @@ at M7, clocked at 900 MHz, with its APB register port in a clock of its own
 
 ![Floorplan of the routed design](doc/images/floorplan.png)
 
-The picture shows the routed design of run r06 (release 1.0; the ECO of
-release 1.1 adds 54 cells in the register port at the south edge), drawn
-from the final database by `make floorplan_picture`, with the macros labelled by function
+The picture shows the routed design of run r09 (release 1.1, whose ECO
+added 54 cells to the register port at the south edge of the price column),
+drawn from the final database by `make floorplan_picture`, with the macros labelled by function
 and the cells shaded by unit: the history banks and the head table on the
 west, the four tree banks in the middle with the walker's logic below them,
 the match lists, and the price tables, lanes and cost window in the east,

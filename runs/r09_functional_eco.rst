@@ -39,8 +39,8 @@ two flops on either side of an edge.
 ``make bridge_proof`` checks eight properties with both clocks, both resets
 and the APB master free, with no clock-ratio bound and with every
 synchronizer free to take the old value of a changed input: it is proved in
-about 45 s, and the same harness finds the known fault on the 1.0 sources in
-1 s. ``make mutant_proofs`` now proves mutant 95 equal with no bound at all.
+46 s here and 91 s in the clean-clone CI run of r10, against a budget of
+240 s, and the same harness finds the known fault on the 1.0 sources in 1 s. ``make mutant_proofs`` now proves mutant 95 equal with no bound at all.
 
 The ECO
 -------

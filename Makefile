@@ -134,8 +134,6 @@ equiv: $(LAYOUT_DIR)/$(EQUIV_STAGE).odb
 	$(call run_stage,equiv,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml)
 
 include flow/route.mk
-include flow/eco.mk
-include flow/eco_drc.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/mutant_proofs.mk
@@ -150,48 +148,41 @@ CI_DIR := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Continuous integration
-# The frozen design's bench, and the bench, coverage and mutants of the ECO,
-# whose design ships. The mutant proofs of each, and the bridge proof with its
-# control. The frozen flow to its routed database and the ECO on it, with the
-# placement's own checks, equivalence of the ECO's final netlist and the
-# early sign-off run on its final DEF. The parts run side by side.
-CI_FROZEN_CHECKS ?= lock,design,bench
-CI_ECO_CHECKS ?= lock,design,bench,coverage,mutants
-CI_JOBS ?= 3
-CI_PARTS := ci_frozen_function ci_eco_function mutant_proofs eco_mutant_proofs eco_bridge_proof ci_layout
+# Bench, coverage and mutants, the mutant proofs and the bridge proof with
+# its control, and the flow through placement with the placement's own
+# checks, equivalence of the placed netlist and the early sign-off run on
+# the placed DEF. The parts run side by side.
+CI_JOBS ?= 4
+CI_PARTS := ci_function mutant_proofs bridge_proof ci_layout
 
 .PHONY: $(CI_PARTS)
 
-ci_frozen_function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FROZEN_CHECKS) -j $(THREADS) --out $(CI_DIR)/frozen_function
+ci_function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
 
-ci_eco_function: $(ECO_SRC)/.patched
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(CI_DIR)/eco_function
-
-ci_layout: eco_route check_targets eco_equiv
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --early $(ECO_LAYOUT_DIR)/final.def -j $(THREADS) --out $(CI_DIR)/early
+ci_layout: check_targets
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_place_detail
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place_detail.def -j $(THREADS) --out $(CI_DIR)/early
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 	@echo "ci: all checks passed"
 
-# Sign-off: the frozen layout and the ECO on it to GDS, equivalence of each
-# routed netlist with its RTL, the own checks, then every check of the
-# sign-off command on each configuration. The command's verdict is the last
-# line of each run; SIGNOFF OPEN means that only pending items failed.
+# Sign-off: the layout to GDS, equivalence of the routed netlist with the
+# RTL, the own checks, then every check of the sign-off command. The
+# command's verdict is its last line; SIGNOFF OPEN means that only pending
+# items failed.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 
-signoff: route eco_route
+signoff: route
 	$(MAKE) equiv EQUIV_STAGE=final
 	$(MAKE) signoff_checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) eco_equiv
-	$(MAKE) eco_signoff_checks
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIV_DIR) \
-	  $(BUILD)/$(TOP).png $(BUILD)/$(TOP)_floorplan.png $(BUILD)/handoff $(BUILD)/handoff_work $(ECO_DIR)
+	  $(BUILD)/$(TOP).png $(BUILD)/$(TOP)_floorplan.png $(BUILD)/handoff $(BUILD)/handoff_work \
+	  $(MUTANT_PROOF_DIR) $(BRIDGE_PROOF_DIR)
 
 FORCE:

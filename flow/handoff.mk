@@ -1,8 +1,8 @@
 # hyrrokkin_lz: views of the final layout for chip integration
-# The layout that ships is the ECO's. HANDOFF_LAYOUT_DIR and SIGNOFF_RUN_DIR
-# name another final layout and its sign-off run.
+# HANDOFF_LAYOUT_DIR and SIGNOFF_RUN_DIR name another final layout and its
+# sign-off run.
 
-HANDOFF_LAYOUT_DIR ?= $(ECO_LAYOUT_DIR)
+HANDOFF_LAYOUT_DIR ?= $(LAYOUT_DIR)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK_DIR := $(BUILD)/handoff_work
 HANDOFF_REPORT_DIR := $(HANDOFF_DIR)/reports
@@ -101,7 +101,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,handoff_timing
 # Static drop on each rail
 # The drop is judged at the workload's power, which the flow has no run of,
 # so the reports are sign-off's on this very layout.
-SIGNOFF_RUN_DIR ?= $(ECO_SIGNOFF_DIR)
+SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/$(TOP)
 
 $(HANDOFF_IR) &: $(HANDOFF_LAYOUT_DIR)/final.def flow/scripts/handoff_drop.py $(wildcard $(SIGNOFF_RUN_DIR)/report.json)
 	$(call run_stage,handoff_drop,$(GDS_PYTHON) flow/scripts/handoff_drop.py --report $(SIGNOFF_RUN_DIR)/report.json \
@@ -152,16 +152,17 @@ handoff: handoff_views
 	  echo "PASS handoff: every view read back"
 
 # The views against those of an earlier release, built by make handoff from
-# its commit: pins, abstract, bump list and every arc of both timing models.
-# An arc must stay within 5 ps of the earlier release at both corners unless
-# HANDOFF_CHANGED_ARCS names a file that lists it with its cause, one arc a
-# line as "pin related-pin timing-type cause" (patterns with * and ?). The
-# ECO's file lists its arcs against release 1.0.
+# its commit: outline, pins, pin order, abstract, bump list and every arc of
+# both timing models. The tile must be the same, and an arc must stay within
+# 5 ps of the earlier release at both corners unless HANDOFF_CHANGED_ARCS
+# names a file that lists it with its cause, one arc a line as "pin
+# related-pin timing-type cause" (patterns with * and ?). The file of
+# release 2.0 lists the arcs that the 1 GHz grade moves against release 1.2.
 HANDOFF_REFERENCE ?=
-HANDOFF_CHANGED_ARCS ?= eco/changed_arcs.txt
+HANDOFF_CHANGED_ARCS ?= flow/handoff_changed_arcs.txt
 .PHONY: handoff_compare
 handoff_compare: $(HANDOFF_FILES)
 	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff_compare: set HANDOFF_REFERENCE to the earlier views"; exit 1; }
-	python3 flow/scripts/handoff_compare.py $(HANDOFF_REFERENCE) $(HANDOFF_DIR) --top $(TOP) \
+	python3 flow/scripts/handoff_compare.py $(HANDOFF_REFERENCE) $(HANDOFF_DIR) --top $(TOP) --same-tile \
 	  --models "$(HANDOFF_MODEL_CORNERS)" --report $(HANDOFF_REPORT_DIR)/compare.rpt \
 	  $(if $(HANDOFF_CHANGED_ARCS),--changed $(HANDOFF_CHANGED_ARCS))

@@ -42,6 +42,7 @@ module hyrrokkin_lz
   logic rst;
   logic prst;
   logic core_in_reset;
+  logic apb_rst;
   logic test_enable;
 
   lz_reset_sync u_core_rst_sync (
@@ -64,6 +65,15 @@ module hyrrokkin_lz
     .arst_n    (rst_n),
     .scan_mode (scan_mode),
     .rst       (core_in_reset)
+  );
+
+  // The APB reset as the core side of the register bridge sees it, asserted at
+  // once with presetn
+  lz_reset_sync u_apb_rst_clk_sync (
+    .clk       (clk),
+    .arst_n    (presetn),
+    .scan_mode (scan_mode),
+    .rst       (apb_rst)
   );
 
   assign test_enable = scan_en | scan_mode;
@@ -370,6 +380,7 @@ module hyrrokkin_lz
   // Register port
   logic        bridge_req;
   logic        bridge_ack_synced;
+  logic        bridge_core_side_reset;
   logic [9:0]  held_addr;
   logic        held_write;
   logic [11:0] held_wdata;
@@ -380,49 +391,52 @@ module hyrrokkin_lz
   assign search_busy = page_in_busy | collect_busy;
 
   lz_apb_regs u_apb_regs (
-    .pclk          (pclk),
-    .prst          (prst),
-    .core_in_reset (core_in_reset),
-    .apb_psel      (apb_psel),
-    .apb_penable   (apb_penable),
-    .apb_pwrite    (apb_pwrite),
-    .apb_paddr     (apb_paddr),
-    .apb_pwdata    (apb_pwdata),
-    .apb_prdata    (apb_prdata),
-    .apb_pready    (apb_pready),
-    .apb_pslverr   (apb_pslverr),
-    .req           (bridge_req),
-    .ack_synced    (bridge_ack_synced),
-    .held_addr     (held_addr),
-    .held_write    (held_write),
-    .held_wdata    (held_wdata),
-    .held_rdata    (held_rdata),
-    .held_error    (held_error)
+    .pclk            (pclk),
+    .prst            (prst),
+    .core_in_reset   (core_in_reset),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .req             (bridge_req),
+    .ack_synced      (bridge_ack_synced),
+    .core_side_reset (bridge_core_side_reset),
+    .held_addr       (held_addr),
+    .held_write      (held_write),
+    .held_wdata      (held_wdata),
+    .held_rdata      (held_rdata),
+    .held_error      (held_error)
   );
 
   lz_apb_bridge u_apb_bridge (
-    .clk          (clk),
-    .rst          (rst),
-    .pclk         (pclk),
-    .prst         (prst),
-    .req          (bridge_req),
-    .ack_synced   (bridge_ack_synced),
-    .held_addr    (held_addr),
-    .held_write   (held_write),
-    .held_wdata   (held_wdata),
-    .held_rdata   (held_rdata),
-    .held_error   (held_error),
-    .err_oversize (err_oversize),
-    .err_keep     (err_keep),
-    .page_sent    (page_sent),
-    .search_busy  (search_busy),
-    .price_busy   (price_busy),
-    .tbl_req      (tbl_req),
-    .tbl_write    (tbl_write),
-    .tbl_index    (tbl_index),
-    .tbl_wdata    (tbl_wdata),
-    .tbl_ack      (tbl_ack),
-    .tbl_rdata    (tbl_rdata)
+    .clk                    (clk),
+    .rst                    (rst),
+    .pclk                   (pclk),
+    .prst                   (prst),
+    .apb_rst                (apb_rst),
+    .req                    (bridge_req),
+    .ack_synced             (bridge_ack_synced),
+    .core_side_reset_synced (bridge_core_side_reset),
+    .held_addr              (held_addr),
+    .held_write             (held_write),
+    .held_wdata             (held_wdata),
+    .held_rdata             (held_rdata),
+    .held_error             (held_error),
+    .err_oversize           (err_oversize),
+    .err_keep               (err_keep),
+    .page_sent              (page_sent),
+    .search_busy            (search_busy),
+    .price_busy             (price_busy),
+    .tbl_req                (tbl_req),
+    .tbl_write              (tbl_write),
+    .tbl_index              (tbl_index),
+    .tbl_wdata              (tbl_wdata),
+    .tbl_ack                (tbl_ack),
+    .tbl_rdata              (tbl_rdata)
   );
 
 endmodule

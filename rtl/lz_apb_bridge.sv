@@ -4,6 +4,16 @@
 // price table access, and raise ack when the answer is in the held response
 // registers. ack falls once req is seen low, and it reaches pclk through its own
 // synchronizer.
+//
+// Either reset leaves this half waiting for req to be low: ack is high, and
+// the request synchronizer holds 1 so that only a real sample of req can
+// lower ack. The APB reset reaches us through apb_rst, its own synchronizer in
+// clk, and is sampled once into apb_reset_seen before it acts, so that ack
+// and the request synchronizer always see it at the same edge. Whether this half is still in a reset goes back to pclk as
+// core_side_reset_synced, which falls only a cycle after ack has, and the APB
+// slave starts no request until that and ack are both low. A response
+// therefore always belongs to the request it holds, whatever the ratio of the
+// two clocks.
 module lz_apb_bridge
   import lz_pkg::*;
 (
@@ -11,10 +21,12 @@ module lz_apb_bridge
   input  logic        rst,
   input  logic        pclk,
   input  logic        prst,
+  input  logic        apb_rst,
 
   // Handshake with the APB slave
   input  logic        req,
   output logic        ack_synced,
+  output logic        core_side_reset_synced,
   input  logic [9:0]  held_addr,
   input  logic        held_write,
   input  logic [11:0] held_wdata,
@@ -47,7 +59,9 @@ module lz_apb_bridge
 
   logic        req_synced;
   logic        ack;
-  logic        aborted;
+  logic        apb_reset_seen;
+  logic        handshake_reset;
+  logic        reset_pending;
   logic        begin_access;
   logic        hit_id;
   logic        hit_param;
@@ -63,10 +77,23 @@ module lz_apb_bridge
   logic [1:0]  error_flags;
   logic [31:0] pages;
 
+  // APB reset in clk
+  // apb_rst is asserted asynchronously, and read straight by two flops it
+  // could reach them on either side of an edge, so that a request
+  // synchronizer already set meets an ack not yet raised and the core serves
+  // the last access again.
+  always_ff @(posedge clk) begin
+    apb_reset_seen <= apb_rst;
+  end
+
+  assign handshake_reset = rst | apb_reset_seen;
+
   // Synchronizers
-  lz_sync u_req_sync (
+  lz_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_req_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(handshake_reset),
     .d  (req),
     .q  (req_synced)
   );
@@ -76,6 +103,28 @@ module lz_apb_bridge
     .rst(prst),
     .d  (ack),
     .q  (ack_synced)
+  );
+
+  // The core side counts as in reset from rst or apb_rst, which are asserted
+  // at once with their pins, until the cycle after ack has fallen. A sample
+  // in pclk that shows it released therefore never comes with a stale low of
+  // ack from before the reset. The raw apb_rst is in the term as well, so
+  // that pclk sees the APB reset also while clk is stopped.
+  always_ff @(posedge clk) begin
+    if (handshake_reset) begin
+      reset_pending <= 1'b1;
+    end else if (!ack) begin
+      reset_pending <= 1'b0;
+    end
+  end
+
+  lz_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_core_side_reset_sync (
+    .clk(pclk),
+    .rst(prst),
+    .d  (rst | apb_rst | apb_reset_seen | reset_pending),
+    .q  (core_side_reset_synced)
   );
 
   // Address decode
@@ -124,27 +173,28 @@ module lz_apb_bridge
   end
 
   // Handshake and table request
-  // req can fall while a table write waits for its chunk boundary, after an
-  // APB reset. The write still runs to tbl_ack, but we mark it aborted and
-  // give it no ack, so the next request is not answered with its response.
+  // A table write that waits for its chunk boundary runs to tbl_ack even when
+  // the APB reset cuts its access. ack stays high through it and falls only
+  // once tbl_req has dropped and req is seen low, so the APB slave starts its
+  // next request only after the cut access is over.
   always_ff @(posedge clk) begin
     if (rst) begin
-      ack <= 1'b0;
       tbl_req <= 1'b0;
       tbl_write <= 1'b0;
-      aborted <= 1'b0;
     end else if (begin_access & hit_price) begin
       tbl_req <= 1'b1;
       tbl_write <= held_write;
-      aborted <= 1'b0;
-    end else if (begin_access) begin
-      ack <= 1'b1;
     end else if (tbl_req & tbl_ack) begin
       tbl_req <= 1'b0;
-      ack <= req_synced & ~aborted;
-    end else if (tbl_req & ~req_synced) begin
-      aborted <= 1'b1;
-    end else if (ack & ~req_synced) begin
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handshake_reset) begin
+      ack <= 1'b1;
+    end else if ((begin_access & ~hit_price) | (tbl_req & tbl_ack)) begin
+      ack <= 1'b1;
+    end else if (ack & ~req_synced & ~tbl_req) begin
       ack <= 1'b0;
     end
   end

@@ -3,6 +3,10 @@
 // req. Once the core's acknowledge comes back through its synchronizer we drop
 // req and answer from the core's held response one cycle later. While the core
 // is in reset a transfer ends at once with pslverr set and req is dropped.
+// After either reset we raise no req until the core side is out of its
+// reset, as core_side_reset says, and its ack is low: the core raises ack in
+// both resets and lowers it only once it has seen req low, so a stale ack
+// never answers a new request, whatever the ratio of the two clocks.
 module lz_apb_regs (
   input  logic        pclk,
   input  logic        prst,
@@ -21,6 +25,7 @@ module lz_apb_regs (
   // Handshake with the core side
   output logic        req,
   input  logic        ack_synced,
+  input  logic        core_side_reset,
   output logic [9:0]  held_addr,
   output logic        held_write,
   output logic [11:0] held_wdata,
@@ -47,8 +52,15 @@ module lz_apb_regs (
   end
 
   // New request
-  // A new req waits for the previous acknowledge to fall.
-  assign start = apb_psel & ~req & ~response_ready & ~ack_synced & ~core_reset_seen;
+  // A new req waits for the previous acknowledge to fall, and for the core
+  // side to be out of its reset, which it leaves only after ack has fallen.
+  // core_in_reset itself also holds it back: a core reset shorter than a pclk
+  // period would otherwise let a request out in the edge before
+  // core_reset_seen rises, and a core already out of reset would serve it.
+  // Where core_in_reset rises at that edge, the core is still in reset when
+  // the request arrives and never serves it.
+  assign start = apb_psel & ~req & ~response_ready & ~ack_synced & ~core_side_reset
+                 & ~core_reset_seen & ~core_in_reset;
 
   // Request and response
   // A core reset clears the transfer state like prst does. core_reset_seen

@@ -1,6 +1,9 @@
 // Two-flop synchronizer
+// RESET_VALUE is what both stages hold in reset. A synchronizer that must not
+// show a stale low after a reset starts from 1.
 module lz_sync #(
-  parameter int WIDTH = 1
+  parameter int   WIDTH = 1,
+  parameter logic RESET_VALUE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -13,8 +16,8 @@ module lz_sync #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage1 <= '0;
-      stage2 <= '0;
+      stage1 <= {WIDTH{RESET_VALUE}};
+      stage2 <= {WIDTH{RESET_VALUE}};
     end else begin
       stage1 <= d;
       stage2 <= stage1;

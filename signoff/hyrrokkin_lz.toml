@@ -97,7 +97,7 @@ reason = "asserted asynchronously, released through lz_reset_sync in the clk dom
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
-reason = "asserted asynchronously, released through lz_reset_sync in the pclk domain"
+reason = "asserted asynchronously, released through lz_reset_sync in the pclk domain and, for the core side of the bridge, in the clk domain"
 
 [[crossing]]
 scheme = "other"
@@ -110,6 +110,16 @@ reason = "scan_mode holds the output of every reset synchronizer released while 
 scheme = "synchroniser"
 from = ["u_apb_regs.req", "u_apb_bridge.ack"]
 reason = "four-phase request and acknowledge, each through a two-flop lz_sync into the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.reset_pending", "u_apb_bridge.apb_reset_seen"]
+reason = "the core side's reset state goes back to pclk through u_core_side_reset_sync, with rst and apb_rst, whose sources are listed as resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_rst_clk_sync.stage2_n", "u_core_rst_sync.stage2_n"]
+reason = "rst and apb_rst, asserted asynchronously and released on a clk edge, reach pclk only through u_core_side_reset_sync, ORed with apb_reset_seen and reset_pending, which are set before either falls; the OR can dip only where a new reset arrives as reset_pending falls, and that reset holds the APB side back by itself"
 
 [[crossing]]
 scheme = "qualified"

@@ -22,6 +22,20 @@ def lef_sections(path):
     return pins, obstruction.group(1) if obstruction else None, size.group(1) if size else None
 
 
+def def_outline(path):
+    """DIEAREA of a DEF, with its units."""
+    units = area = None
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = line.split()[3]
+            elif line.startswith("DIEAREA"):
+                area = " ".join(line.split()[1:]).rstrip(" ;")
+            elif line.startswith(("PINS ", "COMPONENTS ")):
+                break
+    return f"{area} at {units} units a micron" if area and units else None
+
+
 def def_pins(path):
     """Placed pins of a DEF, name to its text without the net."""
     pins = {}
@@ -337,6 +351,8 @@ def main():
     parser.add_argument("--changed", type=pathlib.Path,
                         help="arcs through changed logic, one a line: pin related-pin timing-type cause "
                              "(fnmatch patterns with * and ?, brackets literal, # comments)")
+    parser.add_argument("--same-tile", action="store_true",
+                        help="fail on any change of the abstract's pins, size or pin order, the DEF's pins or the bumps")
     parser.add_argument("--limit-ps", type=float, default=5.0,
                         help="largest change of any other arc at any corner (default 5)")
     args = parser.parse_args()
@@ -381,6 +397,8 @@ def main():
         if not old_pins or not new_pins or old_obstruction is None or new_obstruction is None:
             faults.append("abstract: no pins or no obstruction section read")
         moved = sorted(name for name in set(old_pins) | set(new_pins) if old_pins.get(name) != new_pins.get(name))
+        if args.same_tile and (moved or old_size != new_size or order(old_pins, new_pins) != "same"):
+            faults.append("abstract: pins, pin order or size differ from the reference tile")
         note(f"abstract: {len(new_pins)} pins, {len(moved)} differ"
              f"{': ' + ' '.join(moved[:10]) if moved else ''}; pin order {order(old_pins, new_pins)}; size "
              f"{'same' if old_size == new_size else f'{old_size} -> {new_size}'}; obstructions "
@@ -389,11 +407,20 @@ def main():
     # Pin list of the layout
     reference, current = view(f"{args.top}.def")
     if reference:
+        old_outline = def_outline(reference)
+        new_outline = def_outline(current)
+        if old_outline is None or new_outline is None:
+            faults.append("DEF: no DIEAREA or UNITS line read")
+        elif args.same_tile and old_outline != new_outline:
+            faults.append("DEF: outline differs from the reference tile")
+        note(f"outline: {new_outline}, {'same' if old_outline == new_outline else f'was {old_outline}'}")
         old_pins = def_pins(reference)
         new_pins = def_pins(current)
         if not old_pins or not new_pins:
             faults.append("DEF: no PINS section read")
         moved = sorted(name for name in set(old_pins) | set(new_pins) if old_pins.get(name) != new_pins.get(name))
+        if args.same_tile and (moved or order(old_pins, new_pins) != "same"):
+            faults.append("DEF: pins or pin order differ from the reference tile")
         note(f"pins: {len(new_pins)} in the DEF, {len(moved)} differ"
              f"{': ' + ' '.join(moved[:10]) if moved else ''}; pin order {order(old_pins, new_pins)}")
 
@@ -401,6 +428,8 @@ def main():
     reference, current = view(f"{args.top}_bumps.toml")
     if reference:
         same = reference.read_bytes() == current.read_bytes()
+        if args.same_tile and not same:
+            faults.append("bump list differs from the reference tile")
         note(f"bump list: {'same' if same else 'differs'}")
 
     # Timing models

@@ -81,6 +81,33 @@ PROOFS = {
 
     # An open chunk never sits in a full buffer, so the first term of
     # col_ready never decides it
+    # apb_reset_seen covers the edge where apb_rst falls and reset_pending
+    # rises, which no cycle of the RTL shows apart
+    "apb_bridge_reset_term": {
+        "unit": "rtl/lz_apb_bridge.sv",
+        "module": "lz_apb_bridge",
+        "edits": [("    .d  (rst | apb_rst | apb_reset_seen | reset_pending),",
+                   "    .d  (rst | apb_rst | 1'b0 | reset_pending),")],
+        "top": "proof_register_bridge",
+        "harness": "register_bridge.sv",
+        "sources": ["rtl/lz_pkg.sv", "rtl/lz_sync.sv", "rtl/lz_reset_sync.sv", "rtl/lz_apb_regs.sv", "rtl/lz_apb_bridge.sv"],
+        "models": [],
+        "clocks": 2,
+        "expect": "equal",
+    },
+    "apb_bridge_reset_lost": {
+        "unit": "rtl/lz_apb_bridge.sv",
+        "module": "lz_apb_bridge",
+        "edits": [("  assign handshake_reset = rst | apb_reset_seen;",
+                   "  assign handshake_reset = rst;")],
+        "top": "proof_register_bridge",
+        "harness": "register_bridge.sv",
+        "sources": ["rtl/lz_pkg.sv", "rtl/lz_sync.sv", "rtl/lz_reset_sync.sv", "rtl/lz_apb_regs.sv", "rtl/lz_apb_bridge.sv"],
+        "models": [],
+        "clocks": 2,
+        "expect": "differ",
+    },
+
     "match_collect_ready_open": {
         "unit": "rtl/lz_match_collect.sv",
         "module": "lz_match_collect",

@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.111,
-      "target_ns": 1.111
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "pclk",
@@ -64,7 +64,8 @@
       "+test=matches",
       "+test=apb",
       "+test=reset_core",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=clock_ratio"
     ]
   },
   "spec": "doc/specification.rst",

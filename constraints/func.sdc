@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Clocks
-create_clock -name core_clk -period 1111 [get_ports clk]
+create_clock -name core_clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -77,7 +77,7 @@ set_output_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_out*]
 # lz_reset_sync in each domain that they clear (rst_n also clears the copy of
 # the core reset in the pclk domain). Their wires are bounded to one core
 # period and take no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings between core_clk and apb_clk
@@ -85,7 +85,7 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 # synchronizers and holds its address and data registers stable while they
 # are read across. Every such path is bounded to one core period, without
 # clock latency, and takes no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

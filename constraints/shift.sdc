@@ -74,5 +74,5 @@ set_false_path -hold -from [get_cells {u_apb_bridge.held_* u_apb_bridge.ack*}] -
 # rst_n and presetn still clear the reset synchronizers asynchronously while
 # scan_mode holds their outputs released. Their wires keep the functional
 # mode's bound of one core period and take no hold check.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -44,6 +44,8 @@ set top_routing_layer M7
 set site asap7sc7p5t
 set row_height 0.270
 set site_width 0.054
+# The frozen outline: 1.6:1 at 48% of release 1.0's synthesized cells
+set die_size {328.320 205.200}
 set core_utilization 0.48
 set die_aspect 1.6
 set core_margin 2.16

@@ -1,4 +1,4 @@
-# Hyrrokkin-LZ targets from the specification
+# Hyrrokkin-LZ targets from the specification, at the 1 GHz speed grade
 kind = "block"
 kit = "asap7"
 cells = 100000
@@ -7,12 +7,12 @@ cells = 100000
 ir_drop_pct = 3.0
 
 [timing]
-max_delay_ns = 1.111
+max_delay_ns = 1.0
 
 [[timing.clock]]
 name = ["core_clk"]
 modes = ["func"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -29,7 +29,7 @@ uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
 name = ["*"]
-period_ns = 1.111
+period_ns = 1.0
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.port]]

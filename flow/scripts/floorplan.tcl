@@ -50,8 +50,10 @@ proc macro_by_reference {reference} {
 }
 
 # Core size
-# Utilization counts synthesized cells and macros over the core, as the
-# placer does. Taps and the cells that scan and repair add come on top.
+# The outline was frozen with the RTL of release 1.0 at 1.6:1 and 48% of
+# its synthesized cells and macros, and the tile keeps it. Utilization counts
+# synthesized cells and macros over the core, as the placer does, and is
+# reported for the netlist at hand.
 set macro_area 0.0
 set macro_count 0
 foreach inst [macro_instances] {
@@ -60,19 +62,13 @@ foreach inst [macro_instances] {
   incr macro_count
 }
 set cell_area [std_cell_area]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-
-# The die is 1.6 times as wide as high and the core is the die less the
-# margin, so (a h - 2 m)(h - 2 m) is the core area, solved here for h.
-set a $die_aspect
+lassign $die_size die_width die_height
 set m $core_margin
-set b [expr {-2.0 * $m * ($a + 1.0)}]
-set c [expr {4.0 * $m * $m - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set core_height [expr {round(($die_height - 2.0 * $m) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2.0 * $m}]
-set core_width [expr {round(($a * $die_height - 2.0 * $m) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2.0 * $m}]
+set core_height [expr {$die_height - 2.0 * $m}]
+set core_width [expr {$die_width - 2.0 * $m}]
+set start_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Core %.3f x %.3f um, synthesized cells %.1f um2 and macros %.1f um2, utilization %.2f%%" \
+  $core_width $core_height $cell_area $macro_area [expr {100.0 * $start_utilization}]]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -2,9 +2,9 @@
 # tclsh equiv_job.tcl FOLDER TOP NETLIST RTL_FILES LIBERTY_FILES [STAGES [GOLDEN]]
 #
 # With GOLDEN, a netlist, the job compares NETLIST with it instead of with
-# the RTL's reference, which is still written for its macro boxes. The
-# functional ECO's netlist is proved so against the synthesis of the new RTL,
-# which a second job proves equal to the RTL.
+# the RTL's reference, which is still written for its macro boxes. A
+# functional ECO's netlist is proved so against the synthesis of the new
+# RTL, which a second job proves equal to the RTL.
 #
 # eqcheck refuses paths through symbolic links and inputs in its working
 # folder, so the job goes into the real path of FOLDER, with its inputs in

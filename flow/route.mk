@@ -80,3 +80,11 @@ $(FLOORPLAN_PICTURE): $(LAYOUT_DIR)/final.def flow/scripts/floorplan_picture.tcl
 floorplan_picture: $(FLOORPLAN_PICTURE)
 
 route: gds picture floorplan_picture
+
+# Worst setup path of each path class in func at the slow corner, on the
+# database of CLASS_STAGE (for example 9_route_global)
+CLASS_STAGE ?= 9_route_global
+.PHONY: path_classes
+path_classes: $(LAYOUT_DIR)/$(CLASS_STAGE).odb
+	$(call run_stage,path_classes_$(CLASS_STAGE),CLASS_STAGE=$(CLASS_STAGE) $(LAYOUT) $(FLOW_DIR)/scripts/path_classes.tcl)
+	@sed -n '1,/^$$/p' $(REPORT_DIR)/$(CLASS_STAGE)_classes.rpt

@@ -110,7 +110,7 @@ $(LAYOUT_DIR)/$(2).odb: $(STAMP_DIR)/$(1).hash
 $(1): $(LAYOUT_DIR)/$(2).odb
 endef
 
-$(eval $(call layout_stage,floorplan,1_floorplan,$(NETLIST) $(SDC_FILES)))
+$(eval $(call layout_stage,floorplan,1_floorplan,$(NETLIST) $(SDC_FILES) flow/pins.txt))
 $(eval $(call layout_stage,pdn,2_pdn,$(LAYOUT_DIR)/1_floorplan.odb))
 $(eval $(call layout_stage,scan_swap,3_scan_swap,$(LAYOUT_DIR)/2_pdn.odb))
 $(eval $(call layout_stage,place_global,4_place_global,$(LAYOUT_DIR)/3_scan_swap.odb $(SDC_FILES)))

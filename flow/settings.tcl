@@ -90,6 +90,8 @@ set macro_hierarchy {
 }
 
 # Pins
+# The table holds the pins of releases 1.0 to 1.2, which the tile keeps.
+set pin_table $::env(FLOW_DIR)/pins.txt
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set west_ports {s_axis_*}

@@ -280,33 +280,39 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Pins
-# The clock and core reset enter at the northwest corner, where the chip's
-# spine taps the engine row.
-set top_y [microns [[$block getDieArea] yMax]]
-set pin_x 2.0
-foreach port $north_corner_ports {
-  place_pin -pin_name $port -layer $pin_layer_vertical -location [list $pin_x $top_y] \
-    -force_to_die_boundary
-  set pin_x [expr {$pin_x + 3.0}]
-}
-
-proc ports_matching {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports -quiet $pattern] {
-      lappend names [get_full_name $port]
-    }
+# The tile's pins are fixed since release 1.0: the clock and core reset at
+# the northwest corner, where the chip's spine taps the engine row, the page
+# input on the west edge, the tokens on the east edge, and the register and
+# test ports on the south edge. Each is placed where the table puts it, and
+# the table must name every signal port once. The corner pins are fixed, as
+# in the releases before.
+set table_ports {}
+set in [open $pin_table]
+while {[gets $in line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
   }
-  if {[llength $names] == 0} {
-    flow_fail "no port matches $patterns"
+  if {[llength $line] != 6} {
+    flow_fail "$pin_table: line not read: $line"
   }
-  return [lsort -unique $names]
+  lassign $line port layer x y width height
+  if {[llength [get_ports -quiet $port]] != 1} {
+    flow_fail "$pin_table: no port $port"
+  }
+  set status [expr {$port in $north_corner_ports ? {} : {-placed_status}}]
+  place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height] {*}$status
+  lappend table_ports $port
 }
-
-set_io_pin_constraint -pin_names [ports_matching $west_ports] -region left:*
-set_io_pin_constraint -pin_names [ports_matching $east_ports] -region right:*
-set_io_pin_constraint -pin_names [ports_matching $south_ports] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+close $in
+set missing {}
+foreach port [get_ports *] {
+  if {[get_full_name $port] ni $table_ports} {
+    lappend missing [get_full_name $port]
+  }
+}
+if {[llength $missing] > 0 || [llength $table_ports] != [llength [lsort -unique $table_ports]]} {
+  flow_fail "$pin_table: [llength $missing] ports not placed ([lrange $missing 0 9]), or a port placed twice"
+}
 
 # Report
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]

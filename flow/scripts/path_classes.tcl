@@ -27,8 +27,16 @@ set apb_registers [all_registers -cells -clock apb_clk]
 set macros [get_cells -quiet -filter "ref_name =~ fakeram*" *]
 set walker_registers [get_cells -quiet -filter "is_sequential == true" $walker_hierarchy.*]
 set price_registers [get_cells -quiet -filter "is_sequential == true" u_price_engine.*]
+set lane_registers [get_cells -quiet -filter "is_sequential == true" u_price_engine.g_lane*]
+set recurrence_registers {}
+foreach cell $price_registers {
+  if {![string match "u_price_engine.g_lane*" [get_full_name $cell]]} {
+    lappend recurrence_registers $cell
+  }
+}
 set scan_inputs [get_pins -quiet -of_objects $registers -filter "direction == input && name == SI"]
-if {[llength $macros] != 13 || [llength $walker_registers] == 0 || [llength $price_registers] == 0} {
+if {[llength $macros] != 13 || [llength $walker_registers] == 0 || [llength $lane_registers] == 0
+    || [llength $recurrence_registers] == 0} {
   flow_fail "classes not found: [llength $macros] macros, [llength $walker_registers] walker and\
     [llength $price_registers] price registers"
 }
@@ -37,7 +45,8 @@ set classes [list \
   "macro to register" [list -from $macros -to $registers] \
   "register to macro" [list -from $registers -to $macros] \
   "walker loop" [list -from $walker_registers -to $walker_registers] \
-  "price recurrence" [list -from $price_registers -to $price_registers] \
+  "price lanes" [list -from $price_registers -to $lane_registers] \
+  "price recurrence" [list -from $price_registers -to $recurrence_registers] \
   "page input ports" [list -from [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]] \
   "page ready output" [list -to [get_ports s_axis_tready]] \
   "token output ports" [list -to [get_ports {m_tok_data* m_tok_keep* m_tok_last m_tok_valid}]] \

@@ -74,3 +74,4 @@ set route_seed 1
 # ECO
 set eco_setup_margin 5.0
 set eco_hold_margin 10.0
+set port_buffer_cell BUFx2_ASAP7_75t_L

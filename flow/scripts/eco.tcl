@@ -31,6 +31,25 @@ unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves
 set_dont_use $hold_delay_cells
 
+# Ports behind delay cells
+# Hold repair can end an output's path in a delay cell, whose delay bends
+# with its load, and the tile's timing model of that port then strays from
+# the layout between its load points (2.3 ps on scan_out[2] in run r14). Such
+# a port gets a buffer of its own after the delay cells.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $hold_delay_cells} {
+      set name [string map {[ _ ] {}} [$bterm getName]]
+      insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+        -buffer_name ${name}_port_buffer -net_name ${name}_port_net
+    }
+  }
+}
+
 # Legal placement
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}

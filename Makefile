@@ -134,6 +134,7 @@ equiv: $(LAYOUT_DIR)/$(EQUIV_STAGE).odb
 	$(call run_stage,equiv,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml)
 
 include flow/route.mk
+include flow/drc.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/mutant_proofs.mk

@@ -20,7 +20,7 @@ In the ``func`` mode ``scan_mode`` and ``scan_en`` are held low.
 ================= ===== ===== ============ ============================================
 Name              Dir   Width Clock        Description
 ================= ===== ===== ============ ============================================
-``clk``           in    1     core_clk     core clock, 900 MHz
+``clk``           in    1     core_clk     core clock, 1 GHz
 ``rst_n``         in    1     async        core reset, active low
 ``s_axis_tdata``  in    256   core_clk     page bytes, byte k at [8k+7:8k]
 ``s_axis_tkeep``  in    32    core_clk     byte enables, see the rules below
@@ -215,7 +215,7 @@ Clocks of the register port
 
 ``pclk`` and ``clk`` are asynchronous. The register port works for any ratio
 and phase of the two clocks, each from 0 Hz up to its rated frequency
-(250 MHz for ``pclk``, 900 MHz for ``clk``), so the core may run slower than
+(250 MHz for ``pclk``, 1 GHz for ``clk``), so the core may run slower than
 ``pclk``. Either clock may stop while the other runs, and either reset may be
 asserted at any time, in any access phase, with either clock running or
 stopped. No rule below counts the edges of one clock against the other.

@@ -6,8 +6,9 @@ Hyrrokkin-LZ finds LZ matches in pages of up to 8 KB and chooses an optimal
 parse for them. It is one engine of a 64-engine archival compression
 controller, where it feeds an entropy coder, and every page is compressed on
 its own so that it can be read back alone. The block is closed flat as one
-level, ``hyrrokkin_lz``, in ASAP7 with the metal stack cut at M7, at 900 MHz.
-It holds about 50,000 instances and 13 SRAM macros.
+level, ``hyrrokkin_lz``, in ASAP7 with the metal stack cut at M7, at 1 GHz
+from release 2.0 (releases 1.0 to 1.2 were closed at 900 MHz). It holds about
+50,000 instances and 13 SRAM macros.
 
 A page arrives as 32-byte beats and is written into a history buffer. Each
 position is then hashed on its first four bytes, and the hash picks a root in
@@ -23,16 +24,15 @@ This document fixes every rule that the reference model and the testbench
 need. The ports, the registers and what happens when requests collide are
 specified in the interface specification.
 
-The RTL in ``rtl/`` is frozen as released in 1.0 (freeze at caa0352, which
-set eight price lanes). The register port's change for any ratio of the two
-clocks (review rows B1 to B8) is a functional ECO on that design: its RTL
-change stands as a patch in ``eco/`` (first written as commit cda9508) and
-reaches the layout through the ECO stage, so the frozen sources and their
-layout stay as released. The first freeze, at 2f0f460, had two lanes,
-because the first synthesis counted the placed taps and end caps into the
-design's size. A later change needs a reason from a sign-off report, a
-review or a failing test, is made as a further ECO patch, and is recorded in
-``runs/``.
+The RTL in ``rtl/`` is frozen as released in 2.0. It is the design of
+release 1.0 (freeze at caa0352, which set eight price lanes) with the
+register port's change for any ratio of the two clocks (review rows B1 to
+B8), which releases 1.1 and 1.2 delivered as a functional ECO on the 1.0
+layout and which 2.0 takes into the sources. The first freeze, at 2f0f460,
+had two lanes, because the first synthesis counted the placed taps and end
+caps into the design's size. The 1 GHz grade needed no RTL change (run r16
+in ``runs/``). A later change needs a reason from a sign-off report, a
+review or a failing test, and is recorded in ``runs/``.
 
 
 Data flow and units
@@ -511,7 +511,7 @@ Clocking
 ============ ================== ======== ===== ====================================
 Clock        Port               Period   Mode  Use
 ============ ================== ======== ===== ====================================
-``core_clk`` ``clk``            1.111 ns func  everything but the APB slave
+``core_clk`` ``clk``            1.000 ns func  everything but the APB slave
 ``apb_clk``  ``pclk``           4.0 ns   func  APB slave, asynchronous to
                                                ``core_clk``
 ``scan_clk`` ``clk``, ``pclk``  10.0 ns  shift scan shift, one clock on both ports
@@ -520,6 +520,73 @@ Clock        Port               Period   Mode  Use
 Setup uncertainty is 30 ps on ``core_clk`` and 120 ps on ``apb_clk``, and hold
 uncertainty 8 ps. Setup is closed at SS, 0.63 V, 100 C with OCV, and hold at
 SS and FF.
+
+Budgets at 1 GHz
+----------------
+
+The port budgets are absolute times, so the faster clock takes all of its
+gain out of the block's side. After the 30 ps setup uncertainty of
+``core_clk``, each budget leaves the block this much of the 1.000 ns cycle
+for its clock-to-output or setup and its buffers and wires:
+
+================================= ========== ================ ================
+Interface                         Budget     Left at 1.000 ns Left at 1.111 ns
+================================= ========== ================ ================
+page input and ``s_axis_tready``  600 ps     370 ps           481 ps
+token port and ``m_tok_ready``    450 ps     520 ps           631 ps
+scan ports in ``func``            450 ps     520 ps           631 ps
+APB (``apb_clk``, 4.0 ns)         1.8 ns     2,080 ps         2,080 ps
+scan in ``shift`` (10.0 ns)       4 ns       5,970 ps         5,970 ps
+crossings and resets              1.000 ns   1.000 ns bound   1.111 ns bound
+================================= ========== ================ ================
+
+The page input is the tightest. A beat reaches the input register in the
+6.4 um west strip through one input buffer, so most of the 370 ps is left
+for the history bank's address and the hash, which start from that register.
+
+A tree step keeps its four cycles, each leg from one register or macro to the
+next. At 1.000 ns a leg has 970 ps after the uncertainty, and the 5% OCV on
+cells and wires takes about 45 ps more on a full leg. A node or history read
+costs the macro's 218 ps clock to output plus its 10% derate (240 ps), and
+the 40 ps lead of the SRAM clock pins moves that much from the paths into the
+macros to the paths out of them. The longest leg, from the walker channel to
+T3's pins, was estimated at about 390 ps, well inside what is left. The leg
+that binds is inside the walker: the 13-bit sum from the position register
+to the next address of a match extension, which synthesis builds as a chain
+of full adders, and the address select behind it.
+
+The price recurrence decides one position per cycle (two cycles per
+position in all, with the window's shift), so its 21-bit compare of
+cost[r+1] against the best match less the literal, the select and the write
+of the window's first entry must fit one cycle of 970 ps less OCV. The lanes
+have four stages, and their third (end cost from the window and slot price)
+and fourth (the 21-bit sum) each take one cycle, with the window bits fanning
+out to every lane.
+
+Run r16 (the layout of release 2.0) measures these classes at the slow
+corner with the flow's own extraction (``make path_classes
+CLASS_STAGE=final``):
+
+=========================== ================ ====================================
+Class                       Worst slack      Endpoint
+=========================== ================ ====================================
+price lanes                 +66.5 ps         match price of lane 2
+walker loop                 +74.5 ps         straight-line address
+page input                  +86.8 ps         history bank address
+scan ports (``func``)       +90.0 ps         ``scan_out[2]``
+price recurrence            +120.5 ps        window entry
+token ready input           +130.3 ps        trace room count
+page ready output           +146.3 ps        ``s_axis_tready``
+register port               +171.3 ps        ``apb_pslverr``
+register to macro           +476.2 ps        match list write
+macro to register           +520.9 ps        history row capture
+crossings                   +640.3 ps        held read data
+=========================== ================ ====================================
+
+Sign-off's own extraction reads the design's worst path at +76.4 ps, also
+in a price lane (from the cost window into the offer sum of lane 4), about
+10 ps above the flow's figure, so these figures rank the classes rather
+than give the margin.
 
 Core clock tree
 ---------------
@@ -591,7 +658,7 @@ data held stable in registers that have no reset, and passes the core side's
 reset state back to ``pclk`` through a third. The core reset reaches the
 ``pclk`` domain through ``u_core_rst_pclk_sync``, and the APB reset reaches
 the core side of the bridge through ``u_apb_rst_clk_sync``. Every path that
-crosses between the domains is bounded to one core period (1.111 ns).
+crosses between the domains is bounded to one core period (1.000 ns).
 
 Resets
 ------
@@ -620,10 +687,13 @@ at 48%. With A the cell area at the floorplan, the core area is
 
    (A + 23,986 um\ :sup:`2`) / 0.48,
 
-and the floorplan script solves for the die height that gives it. Synthesis
-at eight lanes gives A = 7,220.7 um\ :sup:`2`, so the die is 328.320 x
-205.200 um (aspect 1.6000) and the core 324.000 x 200.880 um
-(65,085 um\ :sup:`2`, 47.95%). The outline is frozen with the RTL.
+and the floorplan script of releases 1.x solved for the die height that
+gives it. Synthesis at eight lanes gave A = 7,220.7 um\ :sup:`2`, so the die
+is 328.320 x 205.200 um (aspect 1.6000) and the core 324.000 x 200.880 um
+(65,085 um\ :sup:`2`, 47.95%). The outline was frozen with the RTL, and the
+engine tile keeps it, so from release 2.0 the floorplan takes the die size
+from its settings and reports the utilization. Synthesis at 1.0 ns gives
+A = 7,241.6 um\ :sup:`2`, or 47.98% (run r16).
 
 Columns
 -------
@@ -699,6 +769,13 @@ Pins
 ``clk`` and ``rst_n`` are on the north edge within 10 um of the northwest
 corner. The page input is on the west edge, the token port on the east edge,
 and the APB and scan ports on the south edge.
+
+Releases 1.x let the pin placer choose each pin's place on its edge. The
+engine tile fixes them since, so ``flow/pins.txt`` holds the 463 signal pins
+of release 1.2 (layer, centre and size), written by
+``flow/scripts/pin_table.py`` from that release's final DEF, and the
+floorplan places every port from it. For the netlist at 1.0 ns the pin
+placer would have moved 405 of them (run r13).
 
 
 Power grid
@@ -793,10 +870,13 @@ Throughput
 Budget
 ------
 
-The target is 36 cycles per position or fewer on the sustained workload, about
-25 MB/s at 900 MHz. A searched position costs about three cycles outside its
-steps (the hash and the head read and write, which also carry trailing node
-writes) plus four cycles per tree step. Each page adds 256 load cycles, since
+The target is 36 cycles per position or fewer on the sustained workload,
+about 27.8 MB/s at 1 GHz (25 MB/s at the 900 MHz of releases 1.x). The
+workload run measures 13.14 cycles per position, 76.1 MB/s at 1 GHz, and
+the figure counts cycles, so it does not change with the grade. A searched
+position costs about three cycles outside its steps (the hash and the head
+read and write, which also carry trailing node writes) plus four cycles per
+tree step. Each page adds 256 load cycles, since
 the next page loads only after the walker has finished. The last chunk of the
 run adds about 900 cycles of pricing and trace after the search ends, or 225
 per page. That leaves

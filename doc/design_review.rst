@@ -10,9 +10,12 @@ from a second review of the changed architecture, row C1 from the review
 of a change made during layout, rows F1 to F6 from the review of the
 floorplan at eight lanes (outline, price region, bump lattice and hold
 margin, run r04), and rows B1 to B8 from the review of the register port's
-change for any clock ratio, which release 1.1 brings as a functional ECO
-(run r09). B1 is the fault that started the change. B2 and B3 came from
-the bridge's proof, and B4 to B8 from the review of the changed design.
+change for any clock ratio, which release 1.1 brought as a functional ECO
+(run r09) and release 2.0 takes into the sources. B1 is the fault that
+started the change. B2 and B3 came from the bridge's proof, and B4 to B8
+from the review of the changed design. Rows G1 and G2 come from the review
+of the 1 GHz grade (release 2.0), which changes the core clock and no
+unit's pipeline.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +244,7 @@ the bridge's proof, and B4 to B8 from the review of the changed design.
        request low, sees the APB reset through ``u_apb_rst_clk_sync``, and
        sends its reset state back to ``pclk``, where no request starts until
        that and ``ack`` read low.
-     - bench run ``clock_ratio``, ``make eco_bridge_proof`` (fails on 1.0's
+     - bench run ``clock_ratio``, ``make bridge_proof`` (fails on 1.0's
        sources), proof of mutant 95 without bounds
    * - B2
      - A core reset that begins and ends between two ``pclk`` edges, with
@@ -253,7 +256,7 @@ the bridge's proof, and B4 to B8 from the review of the changed design.
      - ``start`` is also held back by ``core_in_reset`` itself. Where that
        rises at the edge, the core is still in reset when the request
        arrives and never serves it.
-     - ``make eco_bridge_proof`` (``access_after_cut``)
+     - ``make bridge_proof`` (``access_after_cut``)
    * - B3
      - The acknowledge and the core side's reset state reach ``pclk``
        through two synchronizers. If the acknowledge's one still shows the
@@ -264,7 +267,7 @@ the bridge's proof, and B4 to B8 from the review of the changed design.
      - ``reset_pending`` keeps the core side's reset state high until the
        cycle after ``ack`` has fallen, so a released sample can never come
        with a stale low.
-     - ``make eco_bridge_proof`` with either synchronizer free to take the old
+     - ``make bridge_proof`` with either synchronizer free to take the old
        value of a changed input
    * - B4
      - With the bus idle after an ERROR clear, ``presetn`` falls and the raw
@@ -278,7 +281,7 @@ the bridge's proof, and B4 to B8 from the review of the changed design.
        that samples it, so ``ack`` and ``u_req_sync`` take it at the same
        edge. The raw ``apb_rst`` stays in the term sent to ``pclk`` for a
        stopped ``clk``.
-     - ``make eco_bridge_proof`` (``repeated_access``); the proof does not model
+     - ``make bridge_proof`` (``repeated_access``); the proof does not model
        separate arrival of one reset at two flops, which the single flop
        removes by construction
    * - B5
@@ -306,7 +309,7 @@ the bridge's proof, and B4 to B8 from the review of the changed design.
      - low
      - The interface says that an access can start up to the second
        ``clk`` edge after ``presetn`` falls, and takes effect once.
-     - ``make eco_bridge_proof`` (``access_after_cut``, counted from that edge)
+     - ``make bridge_proof`` (``access_after_cut``, counted from that edge)
    * - B8
      - The specification called the term sent back to ``pclk`` glitch-free,
        but it can dip where a new reset arrives exactly as
@@ -316,3 +319,23 @@ the bridge's proof, and B4 to B8 from the review of the changed design.
        before the new reset, which holds the APB side back by itself. The
        specification and the crossing entry say so.
      - sign-off ``crossings`` (listed entry)
+   * - G1
+     - The pin placer places pins by the cells they connect to. For the
+       netlist at 1.0 ns it moved 405 of the 463 signal pins along their
+       edges (``apb_paddr[10]`` by 9.6 um), so the block no longer fits the
+       engine row's tile.
+     - high
+     - The floorplan places every signal pin from a table of release 1.2's
+       pins and fails on a port that the table misses.
+     - ``make handoff_compare`` against release 1.2 (fails on any change of
+       pins, pin order, outline or bumps), runs r13 and r16
+   * - G2
+     - The locked bench's ``clock_ratio`` run drives the core clock at most
+       at 900 MHz, so none of its accesses meets the register port at the
+       new 1 GHz rating against ``pclk``.
+     - low
+     - None in the bench, which is locked. Every other run applies 1.000 ns
+       against 250 MHz on ``pclk``, resets in mid-access among them, and
+       the bridge proof bounds neither clock.
+     - bench runs ``apb``, ``reset_core`` and ``reset_apb``; ``make
+       bridge_proof``

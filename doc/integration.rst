@@ -7,8 +7,9 @@ the page DMA on its west side and the entropy coder on its east side, with
 the controller's APB on its south side. It is delivered as one flat hard
 block, ``hyrrokkin_lz``, on the seven-layer ASAP7 stack. The ports and
 registers are specified in the interface specification. These notes cover
-what the engine tile must provide and expect. Figures come from run r11,
-the sign-off of release 1.2's layout, unless a line names another run.
+what the engine tile must provide and expect. Figures come from run r16,
+the sign-off of release 2.0's layout at 1 GHz, unless a line names another
+run.
 Figures that rest on the SRAMs' typical-only views or on the specification's macro power are
 estimates.
 
@@ -40,14 +41,15 @@ Ports                               Edge  Position (um)
 ``scan_in``                         south x = 326.8 to 327.5
 =================================== ===== ==================================
 
-The pins are placed by the flow near the logic they serve, within the sides
-that the specification fixes.
+The pins are those of releases 1.0 to 1.2. Since release 2.0 the floorplan
+places them from a table of release 1.2's pins, so a faster grade or a new
+netlist does not move them.
 
 
 Clocks
 ======
 
-``clk`` (900 MHz) must come from the chip's clock spine at the pin within
+``clk`` (1 GHz) must come from the chip's clock spine at the pin within
 10 um of the block's northwest corner. The block's own tree, trunk included,
 takes at most 350 ps from that pin to any register at every corner, which
 matches the neighbouring engines, and keeps skew within 80 ps. Measured on
@@ -56,80 +58,68 @@ the routed design by our own clock report:
 ====== ================= ======== ===================
 Corner Insertion delay   Skew     SRAM clock pins
 ====== ================= ======== ===================
-SS     293.1 ps          37.2 ps  222.1 to 237.1 ps
-TT     228.2 ps          25.7 ps  179.0 to 190.0 ps
-FF     194.4 ps          20.9 ps  155.2 to 165.0 ps
+SS     287.8 ps          32.6 ps  213.8 to 237.3 ps
+TT     228.0 ps          28.1 ps  169.9 to 192.1 ps
+FF     196.6 ps          26.9 ps  146.3 to 168.4 ps
 ====== ================= ======== ===================
 
 The port budgets count from the mean register arrival, so a tile that taps
 the spine for each engine at the same point sees the same interface timing
 in every engine.
 
-``pclk`` (up to 250 MHz) and ``clk`` (up to 900 MHz) may run at any ratio
+``pclk`` (up to 250 MHz) and ``clk`` (up to 1 GHz) may run at any ratio
 and phase, and either may stop while the other runs. Since release 1.1 the
 register bridge waits for the other side after either reset, so the tile
-needs no rule between the two clocks: the bench run ``clock_ratio`` (core
-clock at 100, 40, 240 to 260 and 900 MHz against 250 MHz, ``pclk`` at
-125 MHz, either clock stopped) and ``make eco_bridge_proof`` (both clocks
-free) pass, runs r09 and r11. Release 1.0 asked the tile never to run ``clk`` slower than
-``pclk``, and that rule is gone. With ``clk`` stopped and ``rst_n`` high,
-register accesses wait with ``apb_pready`` low until ``clk`` runs. In scan
-shift one 100 MHz clock drives both ``clk`` and ``pclk``.
+needs no rule between the two clocks. The bench run ``clock_ratio`` drives
+the core clock at 100, 40, 240 to 260 and 900 MHz against 250 MHz, and
+``pclk`` at 125 MHz, with either clock stopped; every other bench run has
+``clk`` at 1 GHz against 250 MHz, and ``make bridge_proof`` leaves both
+clocks free. With ``clk`` stopped and ``rst_n`` high, register accesses
+wait with ``apb_pready`` low until ``clk`` runs. In scan shift one 100 MHz
+clock drives both ``clk`` and ``pclk``.
 
 
-Releases 1.1 and 1.2
-====================
+Release 2.0
+===========
 
-Release 1.1 changed only the register port, as a functional ECO on the
-release 1.0 layout. Release 1.2 carries the same change with the same
-function, patched in more narrowly, so that the timing views move only where
-the logic changed (run r11). What the tile builds on stays as it was in 1.0:
-the outline, the 465 pins and their order and shapes, the macros, the bump
-list, the grid and the clock tree, which only gains six flops and loses one.
-The abstract, the DEF's pin list and the bump list compare equal to 1.0's.
+Release 2.0 is the 1 GHz grade of the engine. What the tile builds on stays
+as it was in releases 1.0 to 1.2: the outline, the 465 pins with their
+order and shapes, the bump list, the macros' places and the grid. ``make
+handoff_compare`` against release 1.2's views finds the abstract, the DEF's
+pins and outline and the bump list equal. The block inside is synthesized,
+placed and routed anew at 1.000 ns, so every timing arc of the views moves,
+and ``flow/handoff_changed_arcs.txt`` lists them by interface with the
+cause. The compare's report gives each arc's change at the table point where
+it is largest, which for an output's transition lies at a load far above the
+port's. At the port's own load and the tile's driver the port groups read:
 
-``make handoff_compare`` sets every arc of the 1.2 timing views against
-1.0's at each index point of either table. Every arc whose logic the change
-leaves alone moves by 4.44 ps at most at slow and 2.35 ps at fast:
+=============================== ============ ============ ============ ============
+Group, worst over its ports     1.2 slow     2.0 slow     1.2 fast     2.0 fast
+=============================== ============ ============ ============ ============
+page input setup                67.6 ps      -1.8 ps      11.0 ps      -26.6 ps
+page input hold                 182.9 ps     192.6 ps     140.3 ps     142.1 ps
+``s_axis_tready`` clock to out  530.3 ps     487.1 ps     322.1 ps     299.1 ps
+token outputs clock to out      471.7 ps     436.5 ps     283.7 ps     279.9 ps
+``m_tok_ready`` setup           142.6 ps     104.2 ps     49.4 ps      14.6 ps
+APB inputs setup                389.8 ps     277.7 ps     211.2 ps     152.5 ps
+APB inputs hold                 -28.5 ps     21.4 ps      -7.5 ps      26.9 ps
+APB outputs clock to out        270.9 ps     341.0 ps     146.9 ps     190.5 ps
+``clk`` tree, latest            305.7 ps     301.0 ps     205.8 ps     208.7 ps
+``pclk`` tree, latest           20.7 ps      74.3 ps      14.6 ps      52.2 ps
+``clk`` least period            955.8 ps     933.5 ps     560.5 ps     520.6 ps
+=============================== ============ ============ ============ ============
 
-=========================================== ================ ================
-Arc, largest over the bits of a port        slow             fast
-=========================================== ================ ================
-``apb_prdata`` from ``pclk``                4.10 ps          2.19 ps
-``apb_pready``, ``apb_pslverr``             3.84 ps          1.94 ps
-``apb_paddr`` setup, hold                   0.02 ps          0.01 ps
-``apb_pwdata`` setup, hold                  0.76 ps          0.45 ps
-``apb_pwrite``, ``apb_penable`` setup, hold 0.62 ps          0.35 ps
-``apb_psel`` setup                          0.62 ps          0.30 ps
-``presetn`` against ``pclk``                1.44 ps          0.60 ps
-``pclk`` minimum period                     4.44 ps          2.35 ps
-every arc against ``clk``                   0.80 ps          0.59 ps
-=========================================== ================ ================
+The core ports all ease or hold. The APB port moves most, because the
+``apb_clk`` tree is now three levels deep with 356 um of wire (one level and
+88 um in 1.2): the placer spread the 67 ``pclk`` registers wider. Its inputs
+now need 21.4 ps of hold after ``pclk`` at slow and 26.9 ps at fast, which
+the tile's APB registers give with their clock-to-output, and its outputs
+come 70 ps later at slow, which the 1.8 ns budget absorbs.
 
-Three arcs pass through changed logic and are listed in
-``eco/changed_arcs.txt``:
+The register map and the ID value (0x4C5A_0001) are those of 1.0. The
+register port's behaviour is that of releases 1.1 and 1.2 (interface
+specification, Clocks of the register port).
 
-* The hold requirement of ``apb_psel`` falls by 31.0 ps at slow and 16.1 ps
-  at fast, because the shortest path from ``apb_psel`` to the held registers
-  now passes the new AND4 of the request start. A lower requirement only
-  eases the tile.
-* ``scan_out[2]`` from ``pclk`` is 7.3 ps later at slow and 5.0 ps at fast,
-  since chain 2 now ends through an inverter after its three new flops.
-* ``presetn`` against ``clk`` is a new arc, because ``presetn`` also clears
-  ``u_apb_rst_clk_sync``. The reset bound of the tile's constraints applies
-  to it as to ``rst_n``.
-
-In 1.1 the APB arcs moved by up to 14 ps (``apb_prdata``) and 22.7 ps
-(``apb_pwdata`` setup), because the patch rebuilt the held registers' input
-logic and its new cells loaded the APB reset's gating net directly. The tile
-times the APB interface with the 1.2 views, and the interface keeps over
-1.8 ns of slack against its budgets.
-
-The register map and the ID value (0x4C5A_0001) are those of 1.0. The first
-register access after a reset now waits until the core side has seen the
-reset and the request low, a few ``clk`` and ``pclk`` cycles, and an access
-that a reset cuts is performed once or not at all (interface specification,
-Clocks of the register port).
 
 Timing at the tile
 ==================
@@ -137,12 +127,15 @@ Timing at the tile
 The timing views leave out the bounds between ``core_clk`` and ``apb_clk``
 (one core period as a maximum delay, and no hold check) and the maximum
 delay of the resets. The tile's constraints must apply them. The block keeps
-+9.2 ps of hold slack at FF in ``func`` and +9.2 ps in ``shift`` at
-sign-off, and its repair aims at 10 ps, because a flat check of the tile can
-read the block's internal hold a few picoseconds worse than the block alone
-(the tile's clock driver and wires change the slew at ``clk``). Setup keeps
-+102.9 ps at SS in ``func``, on the path to ``scan_out[2]``; the core logic's
-worst path keeps the +109.9 ps of release 1.0.
++6.5 ps of hold slack at FF in ``func`` and in ``shift`` at sign-off, on a
+write data pin of a history bank. Its repair aims at 10 ps by the flow's own
+extraction, because a flat check of the tile can read the block's internal
+hold a few picoseconds worse than the block alone (the tile's clock driver
+and wires change the slew at ``clk``), but sign-off's extraction reads
+those paths about 3.5 ps lower. Release 1.2 kept +9.2 ps. A tile check
+that reads the block's hold more than 6.5 ps worse than sign-off must be
+raised with us. Setup keeps +76.4 ps at SS in ``func``, from the cost window
+into a price lane's sum, and +91.4 ps on the path to ``scan_out[2]``.
 
 
 Resets
@@ -187,9 +180,10 @@ APB             south    ``apb_clk``         1.8 ns       4 fF
 scan            south    ``scan_clk`` shift  4 ns         4 fF
 =============== ======== =================== ============ ==========
 
-The chip side of the page input may thus use 600 ps of the 1.111 ns cycle,
-since the DMA is far away, and the block keeps the 481 ps that remain after
-the 30 ps uncertainty for its input and output paths. ``rst_n`` has no budget
+The chip side of the page input may thus use 600 ps of the 1.000 ns cycle,
+since the DMA is far away, and the block keeps the 370 ps that remain after
+the 30 ps uncertainty for its input and output paths (481 ps at the
+1.111 ns of releases 1.x). ``rst_n`` has no budget
 because it is asynchronous.
 
 
@@ -206,24 +200,24 @@ every engine at the same phase, which an engine pitch that is a multiple of
 50 um gives.
 
 Rails run on M1 and M2, and straps on M5, M6 and M7. The grid takes 12.8%
-of the M6 tracks and 25.8% of the M7 tracks. On the sustained workload the
-block draws 56.5 mW at the typical corner, 46.0 mW of it in the SRAMs, whose
-power comes from their Liberty views and the specification's estimates, so
-power and drop are estimates. The block's static drop from the points down
-is 2.41% (16.9 mV) on VDD and 2.33% (16.3 mV) on VSS, against 3% per rail.
-Since the drops of the two levels add, the tile's grid must bring the points
-to within 0.59% of the supply on VDD and 0.67% on VSS for a chip limit of
-3%.
+of the M6 tracks and 25.8% of the M7 tracks. On the sustained workload at
+1 GHz the block draws 61.2 mW at the typical corner (56.5 mW at 900 MHz in
+release 1.2), 49.6 mW of it in the SRAMs, whose power comes from their
+Liberty views and the specification's estimates, so power and drop are
+estimates. The block's static drop from the points down is 2.61% (18.2 mV)
+on VDD and 2.65% (18.6 mV) on VSS, against 3% per rail (1.2: 2.41% and
+2.33%). Since the drops of the two levels add, the tile's grid must bring
+the points to within 0.39% of the supply on VDD and 0.35% on VSS for a
+chip limit of 3%.
 
 
 Scan
 ====
 
 The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 11,828
-scan flops: chain 0 has 1,479, chain 2 has 1,481 and the others 1,478. None
-inverts, since chain 2's odd length is made up by an inverter ahead of its
-end cell. Chain 2 holds the 63 flops of the ``pclk`` domain at its end,
-behind one lockup latch, so a
+scan flops: chains 0 to 3 have 1,479 and chains 4 to 7 have 1,478. None
+inverts, since each odd-length chain ends in an inverter. Chain 2 holds the
+flops of the ``pclk`` domain at its end, behind one lockup latch, so a
 single scan clock on ``clk`` and ``pclk`` shifts every chain. While the chains
 shift, ``scan_mode`` and ``scan_en`` are high. ``scan_mode`` holds the reset
 synchronizers released and the clock gates enabled, and must be low in
@@ -242,7 +236,7 @@ literal at 8 bits. Loading a table set goes as follows:
    until STATUS[0] reads 0.
 #. Write PRICE[0] to PRICE[342] (0x400 to 0x958) as needed. Each write ends
    when it is applied, which takes at most one chunk's pricing time (about
-   0.59 us, 527 cycles) plus the bridge.
+   0.53 us, 527 cycles at 1 GHz) plus the bridge.
 #. Read the entries back if the driver wants to check them, then restart the
    DMA.
 

@@ -7,11 +7,11 @@ from sign-off's extraction after routing. Hold is the worst over both modes at
 the fast corner. Overflow is global routing's, and DRC counts sign-off's
 violations.
 
-``signoff.csv`` is generated: ``signoff run signoff/NAME.toml --record``
-writes each configuration's rows, ``hyrrokkin_lz`` for the frozen design and
-``hyrrokkin_lz_eco`` for the ECO, from the whole runs of r11, and later runs
-are held to its figures. The record of each run is in the file named in the
-first column.
+``signoff.csv`` is generated: ``signoff run signoff/hyrrokkin_lz.toml
+--record`` writes its rows, from the whole sign-off of run r16 (release
+2.0, 1.000 ns), and later runs are held to its figures. Releases 1.0 to 1.2
+recorded theirs at 1.111 ns, in the file at their commits. The record of
+each run is in the file named in the first column.
 
 .. list-table::
    :header-rows: 1
@@ -148,3 +148,44 @@ first column.
      - 0
      - 45,746 synthesized, 52,905 placed without fill
      - 8,870 cells, 23,986 macros
+   * - `r13_first_1ghz.rst <r13_first_1ghz.rst>`_
+     - 4f5a6bc
+     - first layout at 1.000 ns on 1.2's settings, GDS, sign-off timing only
+       (pins moved)
+     - +32.2
+     - 0
+     - +8.0
+     - 41
+     - not run
+     - 45,962 synthesized
+     - not read
+   * - `r14_signoff_1ghz.rst <r14_signoff_1ghz.rst>`_
+     - 1a2eb1e
+     - GDS, whole sign-off, SIGNOFF PASS (hand-off read-back failed)
+     - +76.4
+     - 0
+     - +6.5
+     - 19
+     - 0
+     - 45,949 synthesized, 52,845 placed without fill
+     - 8,871 cells, 23,986 macros
+   * - `r15_hold_margin.rst <r15_hold_margin.rst>`_
+     - 1a2eb1e
+     - ECO stage with a 14 ps hold margin, sign-off slack only (not taken)
+     - +76.5
+     - 0
+     - +9.9
+     - 19
+     - not run
+     - as r14, and 1,750 more cells from the ECO stage
+     - not read
+   * - `r16_signoff_1ghz.rst <r16_signoff_1ghz.rst>`_
+     - cd36ddd
+     - GDS, whole sign-off, SIGNOFF PASS, hand-off read back
+     - +76.4
+     - 0
+     - +6.5
+     - 19
+     - 0
+     - 45,949 synthesized, 52,846 placed without fill
+     - 8,871 cells, 23,986 macros

@@ -109,12 +109,14 @@ APB outputs clock to out        270.9 ps     341.0 ps     146.9 ps     190.5 ps
 ``clk`` least period            955.8 ps     933.5 ps     560.5 ps     520.6 ps
 =============================== ============ ============ ============ ============
 
-The core ports all ease or hold. The APB port moves most, because the
-``apb_clk`` tree is now three levels deep with 356 um of wire (one level and
-88 um in 1.2): the placer spread the 67 ``pclk`` registers wider. Its inputs
-now need 21.4 ps of hold after ``pclk`` at slow and 26.9 ps at fast, which
-the tile's APB registers give with their clock-to-output, and its outputs
-come 70 ps later at slow, which the 1.8 ns budget absorbs.
+The core ports ease by 4 to 69 ps, except the page input's hold
+requirement, which rises by 9.7 ps at slow and 1.8 ps at fast. The APB port
+moves most, because the ``apb_clk`` tree is now three levels deep with
+356 um of wire (one level and 88 um in 1.2): the placer spread the 67
+``pclk`` registers wider. Its inputs now need 21.4 ps of hold after ``pclk``
+at slow and 26.9 ps at fast, where 1.2 needed none, and its outputs come
+70 ps later at slow, well inside the 1.8 ns budget. The tile's APB timing
+must be run again on the 2.0 views.
 
 The register map and the ID value (0x4C5A_0001) are those of 1.0. The
 register port's behaviour is that of releases 1.1 and 1.2 (interface

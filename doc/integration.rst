@@ -109,7 +109,7 @@ APB outputs clock to out        270.9 ps     341.0 ps     146.9 ps     190.5 ps
 ``clk`` least period            955.8 ps     933.5 ps     560.5 ps     520.6 ps
 =============================== ============ ============ ============ ============
 
-The core ports ease by 4 to 69 ps, except the page input's hold
+The core ports ease by up to 69 ps, except the page input's hold
 requirement, which rises by 9.7 ps at slow and 1.8 ps at fast. The APB port
 moves most, because the ``apb_clk`` tree is now three levels deep with
 356 um of wire (one level and 88 um in 1.2): the placer spread the 67

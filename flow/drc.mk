@@ -8,7 +8,8 @@ DRC_SEEDS ?=
 DRC_SEED_DIR := $(BUILD)/drc_seeds
 DRC_THREADS ?= 3
 DRC_WINDOW_REPORT := $(REPORT_DIR)/drc_windows.rpt
-DRC_RUNS ?= $(BUILD)/signoff/$(TOP) $(patsubst %/,%,$(sort $(wildcard $(DRC_SEED_DIR)/seed_*/)))
+# The draws are taken in the order of their seeds.
+DRC_RUNS ?= $(BUILD)/signoff/$(TOP) $(shell ls -d $(DRC_SEED_DIR)/seed_*/ 2>/dev/null | sed 's|/$$||' | sort -V)
 
 .PHONY: drc_seeds drc_windows
 

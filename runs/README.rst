@@ -189,3 +189,23 @@ each run is in the file named in the first column.
      - 0
      - 45,949 synthesized, 52,846 placed without fill
      - 8,871 cells, 23,986 macros
+   * - `r17_drc_windows.rst <r17_drc_windows.rst>`_
+     - 9b61d22
+     - DRC only, 13 further draws on r16's layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in 393 of 693 windows
+     - as r16
+     - as r16
+   * - `r18_release.rst <r18_release.rst>`_
+     - 9b61d22
+     - release sign-off of 2.0, GDS from a clean checkout, CI
+     - +76.4
+     - 0
+     - +6.5
+     - as r16
+     - 0
+     - 45,949 synthesized, 52,846 placed without fill
+     - 8,871 cells, 23,986 macros

@@ -19,9 +19,15 @@ on the west, the four tree banks in the middle with the walker's logic below
 them, the match lists, and the price tables, lanes and cost window in the
 east, with the choices and the trace at the east edge.
 
-**Release 2.0 is the 1 GHz speed grade of the engine, in the same tile.**
-Run r16 (`make signoff` at commit cd36ddd) gave `SIGNOFF PASS hyrrokkin_lz:
-28 passed` at a core clock of 1.000 ns, with every own check passing.
+**Release 2.0, the 1 GHz speed grade of the engine in the same tile, is
+commit 9b61d22, and it is signed off.** Run r16 (`make signoff` at commit
+cd36ddd) gave `SIGNOFF PASS hyrrokkin_lz: 28 passed` at a core clock of
+1.000 ns, with every own check passing. On 9b61d22 `signoff run --release`
+ended `SIGNOFF PASS hyrrokkin_lz: 29 passed`, and `make signoff
+SIGNOFF_ARGS=--release` on a fresh clone of 32d6056, whose layout and
+sign-off inputs 9b61d22 keeps, with an empty build folder and HOME, rebuilt
+the layout byte for byte and gave `SIGNOFF PASS` with the own checks and the
+record check passing (run r18).
 
 Release 2.0 changes, against 1.2:
 
@@ -65,7 +71,7 @@ are estimates.
 | Grid share of tracks | M7 <= 30%, M6 <= 15% | M7 25.8%, M6 12.8% | r16 |
 | Static IR drop per rail | <= 3% | VDD 2.61% (18.2 mV), VSS 2.65% (18.6 mV) | r16 |
 | No shape on M8, M9, V7, V8 | none | none | r16 |
-| DRC and LVS | clean | 0 violations, LVS clean | r16 |
+| DRC and LVS | clean | 0 violations in every run (393 of 693 windows over 14 draws), LVS clean | r16, r17 |
 | Register port at any clock ratio | correct for any ratio and phase | bench run `clock_ratio` passes, `make bridge_proof` proved (its control fails on the 1.0 bridge) | r16 |
 | Size | about 50,000 instances | 45,949 synthesized cells; 52,846 placed cells without fill, taps and end caps | r16 |
 
@@ -97,8 +103,9 @@ Open and weak points:
   900 MHz, so no run of it reaches the 1 GHz rating. Every other run applies
   1.000 ns against 250 MHz on `pclk`, and the bridge proof has no bound on
   either clock (review row G2).
-- The DRC deck runs on a fifth of the die's 693 windows in each run; the
-  further draws on the 2.0 layout are in run r17.
+- The DRC deck runs on a fifth of the die's 693 windows in each run.
+  Fourteen draws on the 2.0 layout checked 393 windows (57%) and found no
+  violation (run r17); the other 300 were not checked.
 - The fakeram macros have no layout, so DRC and LVS see them as black boxes.
 - The sign-off command counts mutants 11, 94, 96 and 109 of its draw as
   survivors. `make mutant_proofs` proves that all four change no output. No
@@ -157,7 +164,8 @@ signoff_checks`) and then the whole sign-off command. The flow takes about
 three minutes to the GDS; most of the time goes to the command's mutants,
 DRC, power and drop checks, which run with eight threads
 (`SIGNOFF_THREADS`), about 20 minutes in all on this project's 15-core
-machine (run r16).
+machine (run r16), and 50 minutes from a fresh clone with three threads
+beside other work (run r18).
 
 `make path_classes CLASS_STAGE=9_route_global` reports the worst setup path
 of each path class on a stage's database. `make drc_seeds DRC_SEEDS="2 3"`

@@ -64,7 +64,9 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of 9108e26 with an empty HOME, with
 ``CI_JOBS=2 THREADS=2`` beside the DRC draws, passed in 951 s (``ci: all
-checks passed``). CI_RUN_FINAL
+checks passed``). On a clean clone of 468f025
+with an empty HOME and the default settings (``CI_JOBS=4``, four threads),
+with nothing else running, it passed in 535 s (8.9 minutes).
 
 Hand-off
 --------

@@ -334,8 +334,11 @@ unit's pipeline.
        at 900 MHz, so none of its accesses meets the register port at the
        new 1 GHz rating against ``pclk``.
      - low
-     - None in the bench, which is locked. Every other run applies 1.000 ns
-       against 250 MHz on ``pclk``, resets in mid-access among them, and
-       the bridge proof bounds neither clock.
-     - bench runs ``apb``, ``reset_core`` and ``reset_apb``; ``make
-       bridge_proof``
+     - None in the bench, which is locked. A patch on a copy of it runs
+       the ``clock_ratio`` phases at 1000 ps in place of 1112 ps, with the
+       resets cut into accesses as before. Every other run applies
+       1.000 ns against 250 MHz on ``pclk``, and the bridge proof bounds
+       neither clock.
+     - ``make clock_ratio_1ghz`` (four seeds, and a control on the 1.0
+       bridge that must fail), run r19; bench runs ``apb``,
+       ``reset_core`` and ``reset_apb``; ``make bridge_proof``

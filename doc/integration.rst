@@ -72,8 +72,9 @@ and phase, and either may stop while the other runs. Since release 1.1 the
 register bridge waits for the other side after either reset, so the tile
 needs no rule between the two clocks. The bench run ``clock_ratio`` drives
 the core clock at 100, 40, 240 to 260 and 900 MHz against 250 MHz, and
-``pclk`` at 125 MHz, with either clock stopped; every other bench run has
-``clk`` at 1 GHz against 250 MHz, and ``make bridge_proof`` leaves both
+``pclk`` at 125 MHz, with either clock stopped. ``make clock_ratio_1ghz``
+runs the same phases with 1 GHz in place of 900 MHz, every other bench run
+has ``clk`` at 1 GHz against 250 MHz, and ``make bridge_proof`` leaves both
 clocks free. With ``clk`` stopped and ``rst_n`` high, register accesses
 wait with ``apb_pready`` low until ``clk`` runs. In scan shift one 100 MHz
 clock drives both ``clk`` and ``pclk``.

@@ -1092,6 +1092,6 @@ pins and fall on a ``clk`` edge at least two edges later, by when
 for an instant only where a new reset arrives exactly as ``reset_pending``
 falls. A sample of that dip reads as the state before the new reset, and the
 new reset holds the request back on the APB side through ``core_in_reset``
-or ``prst``, so the dip does no harm. The proof of the bridge (``make eco_bridge_proof``)
+or ``prst``, so the dip does no harm. The proof of the bridge (``make bridge_proof``)
 checks the handshake with both clocks, both resets and the APB master free,
 and with any synchronizer allowed to take the old value of a changed input.

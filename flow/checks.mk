@@ -18,7 +18,8 @@ LAYER_MAPS ?= $(PDK_DIR)/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap \
 MACRO_MODELS ?= $(sort $(wildcard macros/*.v))
 CLOCK_GATE_MODEL ?= tb/cells/ICGx1_ASAP7_75t_L.sv
 
-SIGNOFF_CHECKS := gds_layers track_share vt_share outline power_sources xprop_sim scan_shift clock_report
+SIGNOFF_CHECKS := gds_layers track_share vt_share outline power_sources xprop_sim clock_ratio_1ghz scan_shift \
+  clock_report
 
 .PHONY: signoff_checks power_sources_file $(SIGNOFF_CHECKS)
 
@@ -71,6 +72,52 @@ power_sources_file:
 xprop_sim:
 	$(call need_sim_run,xprop_sim)
 	$(call run_check,xprop_sim,$(call SIM_RUN,xprop_tb,$(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) tests/xprop_tb.sv))
+
+# Register port at the 1 GHz grade
+# The locked bench's clock_ratio run stops at 900 MHz on clk. A patch on a
+# copy of the bench runs those phases at 1000 ps for several seeds. The
+# control runs the same copy on the bridge of release 1.0, rebuilt as for
+# the bridge proof, and must end in a bench error.
+CLOCK_RATIO_PATCH := tests/cases/clock_ratio_1ghz.patch
+CLOCK_RATIO_DIR := $(CHECK_DIR)/clock_ratio_1ghz
+CLOCK_RATIO_SEEDS ?= 1 2 3 4
+CLOCK_RATIO_CONTROL_SEED ?= 1
+CLOCK_RATIO_CONTROL_RTL := $(CLOCK_RATIO_DIR)/release_1_0/rtl
+CLOCK_RATIO_BENCH = $(MACRO_MODELS) $(CLOCK_GATE_MODEL) model/lz_model.sv tb/lz_tb_pkg.sv \
+  $(CLOCK_RATIO_DIR)/tb/hyrrokkin_lz_tb.sv
+
+clock_ratio_1ghz:
+	$(call need_sim_run,clock_ratio_1ghz)
+	@rm -rf $(CLOCK_RATIO_DIR)
+	@mkdir -p $(CLOCK_RATIO_DIR)/tb $(CLOCK_RATIO_CONTROL_RTL)
+	@cp tb/hyrrokkin_lz_tb.sv $(CLOCK_RATIO_DIR)/tb/
+	@patch -d $(CLOCK_RATIO_DIR) -p1 --batch --no-backup-if-mismatch --quiet < $(CLOCK_RATIO_PATCH) \
+	  || { echo "FAIL clock_ratio_1ghz: $(CLOCK_RATIO_PATCH) does not apply to tb/"; exit 1; }
+	@cp rtl/*.sv $(CLOCK_RATIO_CONTROL_RTL)/
+	@patch -d $(dir $(CLOCK_RATIO_CONTROL_RTL)) -p1 -R --batch --no-backup-if-mismatch --quiet \
+	  < $(BRIDGE_CONTROL_PATCH) || { echo "FAIL clock_ratio_1ghz: $(BRIDGE_CONTROL_PATCH) does not reverse on rtl/"; exit 1; }
+	@failed=0; \
+	  for seed in $(CLOCK_RATIO_SEEDS); do \
+	    log=$(CLOCK_RATIO_DIR)/seed_$$seed.log; status=0; \
+	    timeout $(CHECK_TIMEOUT) $(call SIM_RUN,hyrrokkin_lz_tb,$(RTL_FILES) $(CLOCK_RATIO_BENCH) \
+	      +test=clock_ratio +seed=$$seed) > $$log 2>&1 || status=$$?; \
+	    if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $$log && grep -q "phase 'clk 1000 MHz', clk 1000 ps" $$log; then \
+	      echo "seed $$seed: BENCH PASS"; grep "phase 'clk 1000 MHz'" $$log | cut -d: -f3; \
+	    else \
+	      echo "FAIL clock_ratio_1ghz: seed $$seed, exit $$status, log $$log"; grep -m1 "^ERROR" $$log; failed=1; \
+	    fi; \
+	  done; \
+	  log=$(CLOCK_RATIO_DIR)/control.log; status=0; \
+	  timeout $(CHECK_TIMEOUT) $(call SIM_RUN,hyrrokkin_lz_tb,$(patsubst rtl/%,$(CLOCK_RATIO_CONTROL_RTL)/%,$(RTL_FILES)) \
+	    $(CLOCK_RATIO_BENCH) +test=clock_ratio +seed=$(CLOCK_RATIO_CONTROL_SEED)) > $$log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q "^BENCH FAIL" $$log && grep -q "^ERROR at" $$log; then \
+	    echo "control on the bridge of release 1.0: $$(grep -m1 "^ERROR at" $$log)"; \
+	  else \
+	    echo "FAIL clock_ratio_1ghz: the control on the bridge of release 1.0 ended without a bench error (exit $$status, log $$log)"; \
+	    failed=1; \
+	  fi; \
+	  if [ $$failed -ne 0 ]; then exit 1; fi
+	@echo "PASS clock_ratio_1ghz: clock_ratio at 1 GHz passed for seeds $(CLOCK_RATIO_SEEDS), and its control failed"
 
 # Scan shift through every chain: the chains are traced in the database,
 # which also writes the netlist, the cell models and the chain latencies.

@@ -72,7 +72,7 @@ are estimates.
 | Static IR drop per rail | <= 3% | VDD 2.61% (18.2 mV), VSS 2.65% (18.6 mV) | r16 |
 | No shape on M8, M9, V7, V8 | none | none | r16 |
 | DRC and LVS | clean | 0 violations in every run (393 of 693 windows over 14 draws), LVS clean | r16, r17 |
-| Register port at any clock ratio | correct for any ratio and phase | bench run `clock_ratio` passes, `make bridge_proof` proved (its control fails on the 1.0 bridge) | r16 |
+| Register port at any clock ratio | correct for any ratio and phase | bench run `clock_ratio` passes, and at 1 GHz in place of 900 MHz (`make clock_ratio_1ghz`, 32 seeds); `make bridge_proof` proved; both controls fail on the 1.0 bridge | r16, r19 |
 | Size | about 50,000 instances | 45,949 synthesized cells; 52,846 placed cells without fill, taps and end caps | r16 |
 
 Run r14 was the first whole sign-off at 1.000 ns and passed with the same
@@ -100,9 +100,9 @@ Open and weak points:
 - The static drop keeps 0.35% of its 3% on VSS, and rests on the macros'
   estimated power.
 - The locked bench's `clock_ratio` run drives the core clock at most at
-  900 MHz, so no run of it reaches the 1 GHz rating. Every other run applies
-  1.000 ns against 250 MHz on `pclk`, and the bridge proof has no bound on
-  either clock (review row G2).
+  900 MHz. `make clock_ratio_1ghz` runs it from a patched copy of the bench
+  at 1 GHz (run r19, review row G2), so the signed-off bench itself still
+  has no phase at the rating.
 - The DRC deck runs on a fifth of the die's 693 windows in each run.
   Fourteen draws on the 2.0 layout checked 393 windows (57%) and found no
   violation (run r17); the other 300 were not checked.
@@ -122,7 +122,7 @@ Open and weak points:
 | `macros/` | simulation models of the five SRAM macro types |
 | `model/` | bit-exact reference model used by the testbench |
 | `tb/` | self-checking top-level testbench (the locked bench) |
-| `tests/` | testbenches of the own checks (four-state reset run, scan shift), the mutant proofs, the bridge proof and its control's patch |
+| `tests/` | testbenches of the own checks (four-state reset run, scan shift), the mutant proofs, the bridge proof, and the patches of the controls and of the 1 GHz `clock_ratio` run |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | seven-layer platform script, layout stages, pin table, own checks, DRC draws, hand-off views |
 | `tools/` | everything that names the tools: commands, synthesis script, versions |
@@ -151,6 +151,10 @@ side by side (`CI_JOBS`, four at a time):
 - `make bridge_proof`, which proves the register bridge with both clocks and
   both resets free, and runs the same proof on the bridge of release 1.0,
   rebuilt from a copy of `rtl/` by a reverse patch, which must fail,
+- `make clock_ratio_1ghz`, which runs the bench's `clock_ratio` run with its
+  900 MHz phases at 1 GHz, from a copy of the bench patched by
+  `tests/cases/clock_ratio_1ghz.patch`, for four seeds, and the same run on
+  the bridge of release 1.0, which must end in a bench error,
 - the flow through placement with its own checks (an unconstrained
   endpoint, a constraint that matches nothing, an illegal macro or an
   unconnected supply stops it), the floorplan and scan target check (`make

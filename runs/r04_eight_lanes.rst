@@ -59,19 +59,19 @@ plans were placed and globally routed from the same netlist and columns, with
 the lanes, the window or the literal table held in bands of the price column
 for a first placement pass and then freed.
 
-====================================================  ==========  ==========  =========
-Plan                                                  Wire (mm)   Overflow    Setup
-====================================================  ==========  ==========  =========
-free placement in the columns                         579.3       9           +146.0
-A: lanes 0-3 north, 4-7 south of a 28 um window band  not read    990         +96.8
-B: as A, bands twice as tall                          not read    2,355       +51.9
-C: lanes banded, window free, literal table south     655.5       58          +85.1
-D: literal table in the south 30% only                604.6       21          +155.8
-E: D and a loose window band                          not read    73          +159.9
-F: D with a 36% band                                  not read    28          +131.1
-G: literal band over the lists and price columns      617.3       24          +172.0
-H: D with the price column 48 and the trace column 10 not read    61          +134.6
-====================================================  ==========  ==========  =========
+=====================================================  ==========  ==========  =========
+Plan                                                   Wire (mm)   Overflow    Setup
+=====================================================  ==========  ==========  =========
+free placement in the columns                          579.3       9           +146.0
+A: lanes 0-3 north, 4-7 south of a 28 um window band   not read    990         +96.8
+B: as A, bands twice as tall                           not read    2,355       +51.9
+C: lanes banded, window free, literal table south      655.5       58          +85.1
+D: literal table in the south 30% only                 604.6       21          +155.8
+E: D and a loose window band                           not read    73          +159.9
+F: D with a 36% band                                   not read    28          +131.1
+G: literal band over the lists and price columns       617.3       24          +172.0
+H: D with the price column 48 and the trace column 10  not read    61          +134.6
+=====================================================  ==========  ==========  =========
 
 Overflow is in tracks over the adjusted capacity, setup in ps at SS. The
 congestion map of A put 819 of its overflowing edges at x = 250 to 290 um,

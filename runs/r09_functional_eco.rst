@@ -1,5 +1,5 @@
 r09: the register port at any clock ratio, as a functional ECO
-=============================================================
+==============================================================
 
 Cause
 -----
@@ -94,22 +94,22 @@ Results
    SIGNOFF PASS hyrrokkin_lz: 29 passed; not applicable: antenna, rebuilt,
    levels, faults, record
 
-=============================  =========================  =========================
-Figure                         release 1.0 (r06)          release 1.1 (r09)
-=============================  =========================  =========================
-setup at SS, ``func``          +109.9 ps                  +102.9 ps (1)
-hold at FF, ``func``/``shift`` +9.2 / +9.2 ps             +9.2 / +9.2 ps
-scan shift setup at SS         +660.4 ps                  +660.4 ps
-static drop VDD / VSS          2.41% / 2.33%              2.41% / 2.33%
-``core_clk`` skew SS/TT/FF     37.2 / 25.7 / 20.9 ps      37.2 / 25.7 / 20.9 ps
-insertion SS/TT/FF             293.1 / 228.2 / 194.4 ps   293.1 / 228.2 / 194.4 ps
-SLVT share                     1.79%                      1.79% (946 of 52,895)
-M6 / M7 grid share             12.8% / 25.8%              12.8% / 25.8%
-power on the workload          56.5 mW                    56.5 mW
-routed cells                   52,868                     52,882
-coverage, lines / branches     99.81% / 99.35%            99.81% / 99.36%
-mutants, all / control         29 of 30 / 18 of 20        29 of 30 / 17 of 20
-=============================  =========================  =========================
+===============================  =========================  =========================
+Figure                           release 1.0 (r06)          release 1.1 (r09)
+===============================  =========================  =========================
+setup at SS, ``func``            +109.9 ps                  +102.9 ps (1)
+hold at FF, ``func``/``shift``   +9.2 / +9.2 ps             +9.2 / +9.2 ps
+scan shift setup at SS           +660.4 ps                  +660.4 ps
+static drop VDD / VSS            2.41% / 2.33%              2.41% / 2.33%
+``core_clk`` skew SS/TT/FF       37.2 / 25.7 / 20.9 ps      37.2 / 25.7 / 20.9 ps
+insertion SS/TT/FF               293.1 / 228.2 / 194.4 ps   293.1 / 228.2 / 194.4 ps
+SLVT share                       1.79%                      1.79% (946 of 52,895)
+M6 / M7 grid share               12.8% / 25.8%              12.8% / 25.8%
+power on the workload            56.5 mW                    56.5 mW
+routed cells                     52,868                     52,882
+coverage, lines / branches       99.81% / 99.35%            99.81% / 99.36%
+mutants, all / control           29 of 30 / 18 of 20        29 of 30 / 17 of 20
+===============================  =========================  =========================
 
 (1) The worst path is now ``scan_out[2]`` in ``func``, through the new
 inverter ahead of chain 2's end cell. Every path of the core logic keeps its

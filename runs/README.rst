@@ -209,3 +209,14 @@ each run is in the file named in the first column.
      - 0
      - 45,949 synthesized, 52,846 placed without fill
      - 8,871 cells, 23,986 macros
+   * - `r19_clock_ratio_1ghz.rst <r19_clock_ratio_1ghz.rst>`_
+     - f436c9e
+     - bench run ``clock_ratio`` at 1 GHz (32 seeds), whole sign-off of a
+       fresh clone, SIGNOFF PASS
+     - +76.4
+     - 0
+     - +6.5
+     - as r16
+     - 0
+     - as r16
+     - as r16

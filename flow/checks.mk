@@ -18,8 +18,8 @@ LAYER_MAPS ?= $(PDK_DIR)/cdslib/asap7_TechLib_10/asap7_fromAPR.layermap \
 MACRO_MODELS ?= $(sort $(wildcard macros/*.v))
 CLOCK_GATE_MODEL ?= tb/cells/ICGx1_ASAP7_75t_L.sv
 
-SIGNOFF_CHECKS := gds_layers track_share vt_share outline power_sources xprop_sim clock_ratio_1ghz scan_shift \
-  clock_report
+SIGNOFF_CHECKS := gds_layers track_share vt_share outline power_sources spare_reach xprop_sim clock_ratio_1ghz \
+  scan_shift clock_report
 
 .PHONY: signoff_checks power_sources_file $(SIGNOFF_CHECKS)
 
@@ -59,6 +59,10 @@ vt_share:
 # Outline and utilization
 outline:
 	$(call run_check,outline,env CHECK_FLOORPLAN_DB=$(FLOORPLAN_DB) CHECK_DEF=$(FINAL_DEF) $(LAYOUT) flow/checks/outline.tcl)
+
+# Spare cell groups within reach of every standard cell
+spare_reach:
+	$(call run_check,spare_reach,env CHECK_DB=$(FINAL_DEF) $(LAYOUT) flow/checks/spare_reach.tcl)
 
 # Power source points
 power_sources:

@@ -10,9 +10,10 @@ ROUTE_COMMON := flow/route_settings.tcl flow/scripts/route_common.tcl $(SDC_FILE
 ECO ?= 1
 FINAL_STAGE := $(if $(filter 1,$(ECO)),11_eco,10_route_detail)
 
-.PHONY: cts cts_repair route_global route_detail eco final gds picture floorplan_picture route
+.PHONY: spares cts cts_repair route_global route_detail eco final gds picture floorplan_picture route
 
-$(eval $(call layout_stage,cts,7_cts,$(LAYOUT_DIR)/6_place_detail.odb $(ROUTE_COMMON)))
+$(eval $(call layout_stage,spares,6_1_spares,$(LAYOUT_DIR)/6_place_detail.odb))
+$(eval $(call layout_stage,cts,7_cts,$(LAYOUT_DIR)/6_1_spares.odb $(ROUTE_COMMON)))
 $(eval $(call layout_stage,cts_repair,8_cts_repair,$(LAYOUT_DIR)/7_cts.odb $(ROUTE_COMMON)))
 $(eval $(call layout_stage,route_global,9_route_global,$(LAYOUT_DIR)/8_cts_repair.odb $(ROUTE_COMMON)))
 $(eval $(call layout_stage,route_detail,10_route_detail,$(LAYOUT_DIR)/9_route_global.odb $(ROUTE_COMMON)))

@@ -162,3 +162,47 @@ set place_seed 1
 # Timing reports
 set walker_hierarchy u_tree_walker
 set walker_macro_masters {fakeram7_2048x39 fakeram7_64x256}
+
+# Spare cells
+# One group holds what a small metal-only fix needs: inverting and
+# non-inverting two-input gates, an AND-OR and an OR-AND gate, an XOR,
+# inverters, buffers of two strengths and a scan flop, every input on the
+# group's own tie cell. The pitch keeps every cell well inside 40 um of a
+# group where the grid falls on a macro and its group moves to the nearest
+# channel.
+set spare_prefix spare
+set spare_clock_port clk
+set spare_group {
+  TIELOx1_ASAP7_75t_L tie
+  NAND2x1_ASAP7_75t_L nand2_0
+  NAND2x1_ASAP7_75t_L nand2_1
+  NAND2x1_ASAP7_75t_L nand2_2
+  NOR2x1_ASAP7_75t_L nor2_0
+  NOR2x1_ASAP7_75t_L nor2_1
+  NOR2x1_ASAP7_75t_L nor2_2
+  AND2x2_ASAP7_75t_L and2_0
+  AND2x2_ASAP7_75t_L and2_1
+  OR2x2_ASAP7_75t_L or2_0
+  OR2x2_ASAP7_75t_L or2_1
+  AO21x1_ASAP7_75t_L ao21
+  OA21x2_ASAP7_75t_L oa21
+  XOR2x2_ASAP7_75t_L xor2
+  INVx2_ASAP7_75t_L inv_0
+  INVx2_ASAP7_75t_L inv_1
+  BUFx2_ASAP7_75t_L buf_0
+  BUFx2_ASAP7_75t_L buf_1
+  BUFx4_ASAP7_75t_L buf_2
+  SDFHx1_ASAP7_75t_L flop
+}
+set spare_pitch {36.0 34.0}
+set spare_reach 40.0
+set spare_reach_margin 6.0
+set spare_pin_field 2.0
+set spare_search_rows 16
+
+# Metal-only ECO
+# The router may cut M1 to M5 and V1 to V4 again. A chain of spare buffers
+# takes one group pitch and a little more per hop.
+set eco_route_layers {M1 M2 M3 M4 M5}
+set eco_signal_layers M2-M5
+set spare_hop 45.0

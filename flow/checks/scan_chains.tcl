@@ -105,10 +105,17 @@ proc chain_step {net out_port} {
 # Chains
 # Times are in shift cycles from a rising edge: the pattern bit is driven
 # at 0.5 and each element passes it on at its own edge or phase.
+# Spare flops are scan flops kept off the chains, with scan input and enable
+# tied, and are counted apart.
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} {
-    incr scan_flops
+    if {[string match "${spare_prefix}_*" [$inst getName]]} {
+      dict set spare_flops [$inst getName] 1
+    } else {
+      incr scan_flops
+    }
   }
 }
 
@@ -146,6 +153,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       break
     }
     set name [plain_name [$inst getName]]
+    if {[dict exists $spare_flops $name]} {
+      lappend faults "chain $chain runs through spare flop $name"
+    }
     if {[dict exists $visited $name]} {
       lappend faults "chain $chain loops at $name"
       break
@@ -189,7 +199,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
 puts "chain   flops  latches  latency  inverted  last element"
 puts [join $report \n]
-puts "scan flops on chains: $chained of $scan_flops"
+puts "scan flops on chains: $chained of $scan_flops, spare flops off the chains: [dict size $spare_flops]"
 if {$chained != $scan_flops} {
   lappend faults "[expr {$scan_flops - $chained}] scan flops on no chain"
 }

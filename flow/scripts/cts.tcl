@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/scripts/route_common.tcl
 
-load_layout $layout_dir/6_place_detail.odb {func}
+load_layout $layout_dir/6_1_spares.odb {func}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]

@@ -3,14 +3,14 @@
 source $::env(FLOW_DIR)/scripts/route_common.tcl
 
 set stage $::env(CLASS_STAGE)
-set ::clock_tree_built [expr {$stage ni {4_place_global 5_scan_stitch 6_place_detail}}]
+set ::clock_tree_built [expr {$stage ni {4_place_global 5_scan_stitch 6_place_detail 6_1_spares}}]
 load_layout $layout_dir/$stage.odb {func}
 set scene func_slow
 
 # Parasitics as the stage has them
 # Placed stages take the placement estimate and globally routed ones the
 # route estimate. Detailed-routed stages are extracted with the kit's rules.
-set routed [expr {$stage ni {4_place_global 5_scan_stitch 6_place_detail 7_cts 8_cts_repair}}]
+set routed [expr {$stage ni {4_place_global 5_scan_stitch 6_place_detail 6_1_spares 7_cts 8_cts_repair}}]
 if {$stage eq "9_route_global"} {
   read_guides $layout_dir/9_route_global.guide
   estimate_parasitics -global_routing

@@ -129,11 +129,15 @@ domain through the four-phase bridge, so an access phase lasts several
 =============== ========== ====== ============== =========================================
 Address         Name       Access Reset          Content
 =============== ========== ====== ============== =========================================
-0x000           ID         RO     0x4C5A_0001    block identifier
+0x000           ID         RO     0x4C5A_0002    [31:16] block identifier 0x4C5A,
+                                                 [15:0] revision (below)
 0x004           PARAM      RO     PRICE_LANES    [3:0] number of price lanes, other
                                                  bits 0
-0x008           STATUS     RO     0              [0] busy: a page is loaded, searched,
-                                                 priced or traced
+0x008           STATUS     RO     see content    [0] busy: a page is loaded, searched,
+                                                 priced or traced; [1] a token beat
+                                                 waits (``m_tok_valid`` high); [2] the
+                                                 page input is open (``s_axis_tready``
+                                                 high); other bits 0
 0x00C           ERROR      RW1C   0              [0] OVERSIZE, [1] KEEP, sticky, other
                                                  bits 0
 0x010           PAGES      RO     0              pages whose last token beat was
@@ -141,6 +145,20 @@ Address         Name       Access Reset          Content
 0x400 + 4i      PRICE[i]   RW     default        [11:0] price, other bits read 0 and are
                                                  ignored on write
 =============== ========== ====== ============== =========================================
+
+Each STATUS bit is the value in the core cycle that serves the read. Bits 1
+and 2 follow the port signals as they are, so an idle block that waits for a
+page reads 0x4, from the first access after the core's reset has ended. Bit 0
+counts a token beat that waits as part of tracing, so a block whose last beat
+is held by ``m_tok_ready`` low and whose input is open again reads 0x7. Bit 2
+is also 1 while the input discards the rest of an oversized page, which the
+walker may already be searching. While the core is in reset, a read ends with
+``apb_pslverr`` (below), so no read sees the two ports in reset.
+
+The ID revision counts the metal revisions of the tile. The base layers of
+release 2.1 are drawn for revision 1 (0x4C5A_0001, as in releases 1.0 to
+2.0), and the metal-only change of release 2.1, which adds STATUS bits 1 and
+2, reads 0x4C5A_0002. The table above gives the block as shipped.
 
 PRICE[i] for i = 0 to 255 is LIT[i], for i = 256 to 316 is LEN[i - 256] and
 for i = 317 to 342 is SLOT[i - 317], so the table ends at 0x958. The reset
@@ -183,6 +201,13 @@ ERROR: one bit set, the other      Both take effect.
 cleared in the same cycle
 PAGES or STATUS read while it      Order free. The read returns the value held in
 changes                            the core cycle that serves it, never a torn
+                                   value.
+STATUS read while ``m_tok_valid``  Order free for that bit. Bit 1 or 2 is the
+or ``s_axis_tready`` changes       port's value in the core cycle that serves the
+                                   read. Where the port holds its value through
+                                   the whole access (a beat held by
+                                   ``m_tok_ready`` low, the input open between
+                                   pages or within a page), the bit is that
                                    value.
 APB access while the core is in    Ends in its first access cycle with
 reset                              ``apb_pready`` and ``apb_pslverr`` high, read

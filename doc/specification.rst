@@ -825,6 +825,93 @@ chains. The scan ports are in the RTL, with ``scan_out`` tied low until
 stitching.
 
 
+Spare cells
+===========
+
+From release 2.1 the base layers carry spare cells, so that a later change
+of function can be made in metal alone. We sized the plan by the fixes it
+has to serve: a changed address decode or an added status bit (two-input
+gates and an AND-OR or OR-AND term in front of a register), a wrong polarity
+(every flop of the design has only an inverted output, so inverters), a
+signal that has to cross the die (buffers, one every 45 um or so), a fix that
+needs a register (a flop), and a compare or a conditional inversion (an
+XOR). Every cell is one that the flow already uses.
+
+================ ==================== ===== ===========================================
+Role             Cell                 Count Serves
+================ ==================== ===== ===========================================
+tie              TIELOx1_ASAP7_75t_L  1     holds every unused input of the group low
+nand2, nor2      NAND2x1, NOR2x1      3 + 3 decodes, the most common change
+and2, or2        AND2x2, OR2x2        2 + 2 terms of either polarity
+ao21             AO21x1               1     a term added to a register's next value
+oa21             OA21x2               1     a term masked
+xor2             XOR2x2               1     compare, parity, controlled inversion
+inv              INVx2                2     polarity, since flops give only QN
+buf              BUFx2, BUFx4         2 + 1 a tap beside its source, hops across the
+                                            die
+flop             SDFHx1               1     a register
+================ ==================== ===== ===========================================
+
+A group is 20 cells and 2.0 um\ :sup:`2`. Every input of a gate and the
+flop's D, SE and SI go to the group's tie cell, so no input floats and no
+unused cell toggles. The flop is clocked from ``clk`` through a leaf of the
+core clock tree, like the design's own flops, so a fix that needs a register
+touches neither the tree nor its wires on M4 to M7. ASAP7's scan flops have
+no reset pin, and the design's flops are reset synchronously from
+``lz_reset_sync``, so a spare flop takes its reset the same way, through a
+spare gate in front of D. SE and SI are tied low and QN is left open, so the
+spare flops stay off the scan chains and the chains keep their lengths and
+their balance. A spare flop that a fix puts to use is not scan-tested.
+
+The groups are placed after detailed placement, on a grid of 36 x 34 um over
+the core (nine columns and six rows on 324.0 x 200.9 um). A grid point that
+falls on a macro with its 2 um halo, on a channel blockage or within 2 um of
+a signal pin moves to the nearest free site, and is dropped where that site
+lies within half a pitch of a group already set. The flow then adds a group
+at the free site nearest to any placed cell that is still more than 34 um
+from every group. The west strip beside history column A needs three such
+groups, since the grid points there fall on the macros. Each cell of a group
+takes the free site nearest to the group's point, widest first, so a group
+packs into a few neighbouring rows. Spare cells are fixed in place and kept
+from repair, except the flops, which the tree builder must connect.
+
+The reach is the distance from a standard cell's centre to the centre of the
+nearest group. The limit is 40 um, about one hop of a BUFx2 on M4 or M5, so
+any register's logic has a group within a hop. The grid alone leaves at most
+25 um, and the 6 um margin of the added groups covers cells that repair and
+the clock tree add beside placed ones. On the release 2.1 base there are 54
+groups (51 from the grid), 1,080 cells and 107.9 um\ :sup:`2`, 1.22% of the
+other standard cells' area, and the farthest cell lies 30.3 um from a group
+(run r20). ``make spare_reach`` measures the reach on the final layout, checks
+that every group is complete, out of the macro halos and tied where unused,
+and runs with the other own checks of ``make signoff``.
+
+Metal-only changes
+------------------
+
+A metal-only change keeps every cell of the base in place, fill included,
+and the wires and vias on V5, M6, V6 and M7. Only M1 to M5 and V1 to V4 are
+cut again. The change is a plan of gates (``eco/`` holds it with the RTL and
+bench patches) that the ECO stage maps onto the nearest free spares. A net
+whose pins change is routed again on M2 to M5 in a session of its own, in
+which every other net is held as a special net, and its wires are spliced
+into the base's DEF. A net of the base that has wires on the frozen layers
+keeps them, so a signal is tapped on a copy of its register's output behind
+a buffer or inverter of the base where the register's own net runs on M6.
+
+Release 2.1's change adds STATUS bits 1 and 2 and sets the ID revision to 2
+(interface, Registers). The new read data enter the D inputs of
+``held_rdata[2:0]``, which load in the core cycle that serves a register
+read, so the bits are sampled in that cycle. ``m_tok_valid`` comes from the
+east edge and ``s_axis_tready`` from the page input's register beside the
+walker channel, 73 and 170 um from the bridge. Each is tapped by a spare
+inverter or buffer beside its register, so the register and its port see one
+input pin more, and the signal crosses to the bridge on spare buffers at most
+45 um apart (one for ``m_tok_valid``, three for ``s_axis_tready``). The
+longest new path leaves 245.8 ps of setup slack at the slow corner and
+57.4 ps of hold slack at the fast one in the flow's own extraction (run r21),
+so neither needed a cell beyond the plan's.
+
 Size
 ====
 

@@ -138,6 +138,7 @@ equiv: $(LAYOUT_DIR)/$(EQUIV_STAGE).odb
 include flow/route.mk
 include flow/eco.mk
 include flow/drc.mk
+include flow/eco_drc.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/mutant_proofs.mk

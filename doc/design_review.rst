@@ -15,7 +15,11 @@ change for any clock ratio, which release 1.1 brought as a functional ECO
 started the change. B2 and B3 came from the bridge's proof, and B4 to B8
 from the review of the changed design. Rows G1 and G2 come from the review
 of the 1 GHz grade (release 2.0), which changes the core clock and no
-unit's pipeline.
+unit's pipeline. Rows M1 to M9 come from release 2.1: M1 to M3 were met
+while the metal-only change was brought up, and M4 to M9 from the review of
+the spare-cell plan and the register change, in which the plan's gates were
+also evaluated against the patched RTL for all 2\ :sup:`19` values of their
+inputs without a mismatch.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +346,88 @@ unit's pipeline.
      - ``make clock_ratio_1ghz`` (four seeds, and a control on the 1.0
        bridge that must fail), run r19; bench runs ``apb``,
        ``reset_core`` and ``reset_apb``; ``make bridge_proof``
+   * - M1
+     - A tap on a register's own output net changes that net's wires. The
+       QN net of ``u_page_in.ready_q`` runs on M6 from x = 63.9 to
+       100.4 um, and that of ``u_apb_regs.held_addr[8]`` on M6 and M7, so
+       routing either again on M2 to M5 changes the frozen layers.
+     - high
+     - The ECO taps a copy of the signal behind a buffer or inverter of the
+       base whose net stays below M6, with a spare inverter where the copy
+       is inverted, and fails on a changed net that has a shape on V5 to M7.
+     - ``make metal_eco`` (first seen failing on these two nets), splice
+       check and sign-off ``frozen``, run r21
+   * - M2
+     - The locked bench expects STATUS to read 0 when the block is idle and
+       1 when busy, and ID 0x4C5A_0001. With the change an idle block reads
+       0x4.
+     - medium
+     - The bench changes are a patch in ``eco/`` on a copy of the bench. It
+       checks bits 1 and 2 exactly where the port holds its value through
+       the access, and its status run sets up each state and fails if it
+       does not reach it.
+     - patched bench, all runs and the status run; the control on the base
+       RTL fails at the first ID read; run r21
+   * - M3
+     - The bridge proof's register map expects ID 0x4C5A_0001, so the proof
+       on the patched RTL failed with ``wrong_answer`` after 30 steps.
+     - low
+     - The proof harness is patched with the new ID and ports.
+     - ``make eco_bridge_proof``, run r21
+   * - M4
+     - A grid point on tree bank T3 (200.16, 52.38) should move 3 um west
+       into the channel between T2 and T3, whose free span ends at
+       198.288 um. The site search rounded up past the span's end, so all
+       five groups of that column went 22.7 um east, the channel got none,
+       and the grid left cells 30.3 um from a group, not 25 um.
+     - medium
+     - The search rounds down where the rounded site would leave the span.
+     - ``make spare_reach`` and the group list of the spare stage, run r20
+   * - M5
+     - The reach is measured in a straight line, but a metal-only route
+       cannot cross a tree bank. A cell in the channel between T2 and T3 at
+       (196.8, 82.2) was 26.3 um from a group across T2 and about 67 um
+       from one by any route. The first chain's hops ran 73.9 and 71.4 um
+       routed against 42.0 and 38.0 um straight.
+     - medium
+     - With M4's fix every channel beside a tree bank holds its own groups,
+       one per grid row. The check stays a straight-line measure, as the
+       specification states, and the timing of each change is judged on its
+       routed wires.
+     - ``make spare_reach``; sign-off ``slack`` on the ECO, run r21. Open in
+       part: the check does not measure routed distance.
+   * - M6
+     - A net with a shape on V5 to M7 can neither gain nor lose a pin,
+       since the ECO routes every changed net again below M6. On the base,
+       601 of 11,836 register outputs have such a net and no copy below M6
+       (``u_trace.state[2]``, 518 price-table entries), and 2,938 registers
+       have such a D net.
+     - medium
+     - None in this release. The specification lists the limit. The fix is
+       to keep a changed net's wires and route only the new branch below
+       M6.
+     - ``make metal_eco`` fails on such a net. Open.
+   * - M7
+     - Every spare flop is clocked by ``clk``, so no metal-only change can
+       add a register on ``pclk``: moving a spare flop's clock changes the
+       clock tree, which the ECO keeps.
+     - low
+     - None. The specification says that a change in the APB half of the
+       register port cannot use a spare flop.
+     - Open, stated in the specification.
+   * - M8
+     - The first STATUS read after a core reset could be read two ways: the
+       access may start while ``s_axis_tready`` is still low and end after
+       it rose.
+     - low
+     - The interface says that every access that ends without
+       ``apb_pslverr`` after a core reset reads bit 2 as 1 on an idle block,
+       and that bit 0 counts a waiting beat and bit 2 is 1 while an
+       oversized page's rest is discarded.
+     - patched bench runs ``reset_core`` and ``status``, run r21
+   * - M9
+     - The interface gave only revision 2's STATUS, while the base, which
+       ``make signoff`` also signs off, reads bits 1 and 2 as 0.
+     - low
+     - The interface gives both revisions.
+     - locked bench on the base, run r20

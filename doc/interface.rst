@@ -148,7 +148,8 @@ Address         Name       Access Reset          Content
 
 Each STATUS bit is the value in the core cycle that serves the read. Bits 1
 and 2 follow the port signals as they are, so an idle block that waits for a
-page reads 0x4, from the first access after the core's reset has ended. Bit 0
+page reads 0x4 in every access that ends without ``apb_pslverr`` after a core
+reset, whatever ``s_axis_tready`` was when the access started. Bit 0
 counts a token beat that waits as part of tracing, so a block whose last beat
 is held by ``m_tok_ready`` low and whose input is open again reads 0x7. Bit 2
 is also 1 while the input discards the rest of an oversized page, which the
@@ -158,7 +159,8 @@ walker may already be searching. While the core is in reset, a read ends with
 The ID revision counts the metal revisions of the tile. The base layers of
 release 2.1 are drawn for revision 1 (0x4C5A_0001, as in releases 1.0 to
 2.0), and the metal-only change of release 2.1, which adds STATUS bits 1 and
-2, reads 0x4C5A_0002. The table above gives the block as shipped.
+2, reads 0x4C5A_0002. The table above gives the block as shipped. At
+revision 1, STATUS bits 1 and 2 read 0, so an idle block reads 0.
 
 PRICE[i] for i = 0 to 255 is LIT[i], for i = 256 to 316 is LEN[i - 256] and
 for i = 317 to 342 is SLOT[i - 317], so the table ends at 0x958. The reset

@@ -869,20 +869,22 @@ falls on a macro with its 2 um halo, on a channel blockage or within 2 um of
 a signal pin moves to the nearest free site, and is dropped where that site
 lies within half a pitch of a group already set. The flow then adds a group
 at the free site nearest to any placed cell that is still more than 34 um
-from every group. The west strip beside history column A needs three such
-groups, since the grid points there fall on the macros. Each cell of a group
+from every group. On the release 2.1 base the grid covers every cell, and
+the grid points on history column A move into the strip west of it. Each
+cell of a group
 takes the free site nearest to the group's point, widest first, so a group
 packs into a few neighbouring rows. Spare cells are fixed in place and kept
 from repair, except the flops, which the tree builder must connect.
 
 The reach is the distance from a standard cell's centre to the centre of the
 nearest group. The limit is 40 um, about one hop of a BUFx2 on M4 or M5, so
-any register's logic has a group within a hop. The grid alone leaves at most
-25 um, and the 6 um margin of the added groups covers cells that repair and
-the clock tree add beside placed ones. On the release 2.1 base there are 54
-groups (51 from the grid), 1,080 cells and 107.9 um\ :sup:`2`, 1.22% of the
-other standard cells' area, and the farthest cell lies 30.3 um from a group
-(run r20). ``make spare_reach`` measures the reach on the final layout, checks
+any register's logic has a group within a hop. A full grid would leave at
+most 25 um, and a point moved off a macro lengthens that by up to the
+distance it moved. The 6 um margin of the added groups covers cells that
+repair and the clock tree add beside placed ones. On the release 2.1 base
+the grid alone gives 52 groups, 1,040 cells and 103.9 um\ :sup:`2`, 1.17% of
+the other standard cells' area, and the farthest cell lies 31.4 um from a
+group (run r20). ``make spare_reach`` measures the reach on the final layout, checks
 that every group is complete, out of the macro halos and tied where unused,
 and runs with the other own checks of ``make signoff``.
 
@@ -898,6 +900,16 @@ which every other net is held as a special net, and its wires are spliced
 into the base's DEF. A net of the base that has wires on the frozen layers
 keeps them, so a signal is tapped on a copy of its register's output behind
 a buffer or inverter of the base where the register's own net runs on M6.
+
+Two limits follow. A net with a shape on V5 to M7 can neither gain nor lose
+a pin, so a register whose output net runs there with no copy below M6 (601
+of 11,836 on the release 2.1 base, among them ``u_trace.state`` and most
+price-table entries) cannot be read by a change, and a register whose D net
+runs there (2,938) cannot be given a new next value. And since every spare
+flop is clocked by ``clk``, a change in the APB half of the register port
+cannot add a register. The reach is a straight-line measure, while a route
+on M1 to M5 has to pass around a tree bank, which is why every channel
+beside one holds its own groups.
 
 Release 2.1's change adds STATUS bits 1 and 2 and sets the ID revision to 2
 (interface, Registers). The new read data enter the D inputs of

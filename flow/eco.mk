@@ -149,3 +149,18 @@ eco_bridge_proof: $(ECO_SRC)/.patched
 	@python3 $(ECO_SRC)/tests/bridge_proof/prove.py rtl $(ECO_PROOF_DIR)/bridge \
 	  --expect proved --seconds $(BRIDGE_PROOF_SECONDS) || { echo "eco_bridge_proof: FAIL"; exit 1; }
 	@echo "eco_bridge_proof: proved on the patched RTL"
+
+# Hand-off views of the ECO's layout, and their comparison with the base's
+# The arcs that the ECO moves by more than 5 ps at either corner are listed
+# with their cause in eco/changed_arcs.txt.
+ECO_HANDOFF_VARS := HANDOFF_LAYOUT_DIR=$(ECO_LAYOUT_DIR) HANDOFF_DIR=$(ECO_DIR)/handoff \
+  HANDOFF_WORK_DIR=$(ECO_DIR)/handoff_work HANDOFF_STAMP=eco_handoff SIGNOFF_RUN_DIR=$(ECO_SIGNOFF_DIR)
+
+.PHONY: eco_handoff eco_handoff_compare
+
+eco_handoff:
+	$(MAKE) --no-print-directory handoff $(ECO_HANDOFF_VARS)
+
+eco_handoff_compare:
+	$(MAKE) --no-print-directory handoff_compare $(ECO_HANDOFF_VARS) HANDOFF_REFERENCE=$(BUILD)/handoff \
+	  HANDOFF_CHANGED_ARCS=eco/changed_arcs.txt

@@ -1,10 +1,12 @@
 # hyrrokkin_lz: views of the final layout for chip integration
 # HANDOFF_LAYOUT_DIR and SIGNOFF_RUN_DIR name another final layout and its
-# sign-off run.
+# sign-off run, HANDOFF_DIR, HANDOFF_WORK_DIR and HANDOFF_STAMP the folders
+# and stage names of its views.
 
 HANDOFF_LAYOUT_DIR ?= $(LAYOUT_DIR)
-HANDOFF_DIR := $(BUILD)/handoff
-HANDOFF_WORK_DIR := $(BUILD)/handoff_work
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_WORK_DIR ?= $(BUILD)/handoff_work
+HANDOFF_STAMP ?= handoff
 HANDOFF_REPORT_DIR := $(HANDOFF_DIR)/reports
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODEL_CORNERS := slow fast
@@ -54,10 +56,10 @@ $(HANDOFF_BUMPS): signoff/$(TOP).power.toml
 	cp $< $@
 
 # Abstract and parasitics
-$(eval $(call stamp_rule,handoff_views,$(HANDOFF_LAYOUT_DIR)/final.odb flow/scripts/handoff_views.tcl \
+$(eval $(call stamp_rule,$(HANDOFF_STAMP)_views,$(HANDOFF_LAYOUT_DIR)/final.odb flow/scripts/handoff_views.tcl \
   $(HANDOFF_COMMON) $(HANDOFF_RC_RULES),LAYOUT_VERSION HANDOFF_CORNERS))
 
-$(HANDOFF_LEF) $(HANDOFF_SPEFS) &: $(STAMP_DIR)/handoff_views.hash
+$(HANDOFF_LEF) $(HANDOFF_SPEFS) &: $(STAMP_DIR)/$(HANDOFF_STAMP)_views.hash
 	$(call run_stage,handoff_views,LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) $(FLOW_DIR)/scripts/handoff_views.tcl)
 
 # Constraints of the timing models
@@ -85,14 +87,14 @@ $(3) &: $(STAMP_DIR)/$(1).hash | $(HANDOFF_PREVIOUS)
 $(eval HANDOFF_PREVIOUS := $(firstword $(3)))
 endef
 
-$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_session,handoff_model_$(corner), \
+$(foreach corner,$(HANDOFF_MODEL_CORNERS),$(eval $(call handoff_session,$(HANDOFF_STAMP)_model_$(corner), \
   $(HANDOFF_LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_$(corner).spef $(HANDOFF_MODEL_SDC) flow/scripts/handoff_model.tcl, \
   $(HANDOFF_DIR)/$(TOP)_$(corner).lib, \
   HANDOFF_CORNER=$(corner) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef HANDOFF_SDC=$(HANDOFF_MODEL_SDC), \
   $(FLOW_DIR)/scripts/handoff_model.tcl)))
 
 # Timing reports, both modes at each corner
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,handoff_timing_$(corner), \
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,$(HANDOFF_STAMP)_timing_$(corner), \
   $(HANDOFF_LAYOUT_DIR)/final.odb $(HANDOFF_DIR)/$(TOP)_$(corner).spef flow/scripts/handoff_timing.tcl, \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_REPORT_DIR)/timing_$(mode)_$(corner).rpt), \
   HANDOFF_CORNER=$(corner) HANDOFF_SPEF=$(HANDOFF_DIR)/$(TOP)_$(corner).spef HANDOFF_MODES="$(HANDOFF_MODES)", \

@@ -19,11 +19,11 @@ layers = ["V5", "M6", "V6", "M7"]
 reason = "a metal-only change: only M1 to M5 and V1 to V4 are cut again"
 
 # Targets of the ECO, from its plan
-# No cell is added, removed, moved or resized. The plan takes 26 spare
-# cells, whose outputs make 26 new nets, and changes the pins of 28 nets of
+# No cell is added, removed, moved or resized. The plan takes 29 spare
+# cells, whose outputs make 29 new nets, and changes the pins of 33 nets of
 # the base: 16 register outputs or copies of them that gain an input, the 3
 # D inputs of held_rdata[2:0] that lose their flop, and the tie nets of the
-# 9 groups that lend a cell. At most those 54 nets are routed again.
+# 14 groups that lend a cell. At most those 62 nets are routed again.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -42,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 54
+max = 62
 
 # Seven-layer platform
 # The technology LEF without M8, M9, V7 and V8 is written by the platform

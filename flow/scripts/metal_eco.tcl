@@ -58,60 +58,76 @@ proc frozen_layers_of {net} {
 
 # Where a register's output net reaches the frozen layers, the tap goes on
 # a copy of it behind its buffers or inverters (repair, hold or logic
-# cells), searched breadth first, so the register's own net keeps its wires.
-# A copy of the other polarity gets a spare inverter beside its driver.
+# cells), up to four cells deep, so the register's own net keeps its wires.
+# Of the copies, the one whose driver stands nearest the register is taken,
+# and one of the other polarity gets a spare inverter beside its driver.
 proc tap_point {net driver} {
-  set queue [list [list $net $driver 0]]
-  set seen {}
-  while {[llength $queue] > 0} {
-    lassign [lindex $queue 0] candidate candidate_driver inverted
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$candidate getName]]} {
-      continue
-    }
-    dict set seen [$candidate getName] 1
-    if {[llength [frozen_layers_of $candidate]] == 0} {
-      if {!$inverted} {
-        return [list $candidate $candidate_driver]
-      }
-      lassign [inst_centre $candidate_driver] x y
-      set inst [take_spare inv $x $y]
-      if {$inst eq {}} {
-        flow_fail "plan: no free spare inverter near [$candidate_driver getName]"
-      }
-      $inst setDoNotTouch 0
-      set iterm [$inst findITerm A]
-      note_changed [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $candidate
-      note_changed $candidate
-      set copy [odb::dbNet_create [ord::get_db_block] eco_[string map {[ _ ] _ . _ $ _} [$net getName]]_copy]
-      [spare_output $inst] connect $copy
-      note_changed $copy
-      lappend ::report [list [$copy getName] inv [$inst getName] {*}[inst_centre $inst]]
-      return [list $copy $inst]
-    }
-    foreach iterm [$candidate getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB)} $master]} {
-        set flip $inverted
-      } elseif {[regexp {^INV} $master]} {
-        set flip [expr {!$inverted}]
-      } else {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [list [$output getNet] $inst $flip]
+  if {[llength [frozen_layers_of $net]] == 0} {
+    return [list $net $driver]
+  }
+  lassign [inst_centre $driver] origin_x origin_y
+  set level [list [list $net $driver 0]]
+  set seen [dict create [$net getName] 1]
+  set best {}
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set next {}
+    foreach entry $level {
+      lassign $entry candidate candidate_driver inverted
+      foreach iterm [$candidate getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB)} $master]} {
+          set flip $inverted
+        } elseif {[regexp {^INV} $master]} {
+          set flip [expr {!$inverted}]
+        } else {
+          continue
+        }
+        foreach output [$inst getITerms] {
+          set copy [$output getNet]
+          if {![$output isOutputSignal] || $copy eq "NULL" || [dict exists $seen [$copy getName]]} {
+            continue
+          }
+          dict set seen [$copy getName] 1
+          lappend next [list $copy $inst $flip]
+          if {[llength [frozen_layers_of $copy]] == 0} {
+            lassign [inst_centre $inst] x y
+            set distance [expr {hypot($x - $origin_x, $y - $origin_y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+              set best [list $distance $copy $inst $flip]
+            }
+          }
         }
       }
     }
+    set level $next
   }
-  flow_fail "plan: no copy of [$net getName] below the frozen layers"
+  if {$best eq {}} {
+    flow_fail "plan: no copy of [$net getName] below the frozen layers"
+  }
+  lassign $best distance candidate candidate_driver inverted
+  if {!$inverted} {
+    return [list $candidate $candidate_driver]
+  }
+  lassign [inst_centre $candidate_driver] x y
+  set inst [take_spare inv $x $y]
+  if {$inst eq {}} {
+    flow_fail "plan: no free spare inverter near [$candidate_driver getName]"
+  }
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm A]
+  note_changed [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $candidate
+  note_changed $candidate
+  set copy [odb::dbNet_create [ord::get_db_block] eco_[string map {[ _ ] _ . _ $ _} [$net getName]]_copy]
+  [spare_output $inst] connect $copy
+  note_changed $copy
+  lappend ::report [list [$copy getName] inv [$inst getName] {*}[inst_centre $inst]]
+  return [list $copy $inst]
 }
 
 proc gate {role name pins} {
@@ -244,52 +260,78 @@ foreach step $steps {
       lappend report [list $name $role [$inst getName] {*}[inst_centre $inst]]
     }
     chain {
-      # The first cell stands beside the source's driver, then each buffer
-      # is the free one nearest the target within a hop of the last.
+      # The first cell stands beside the source's driver. The buffers after
+      # it are the shortest way to the target over free spare buffers at
+      # most a hop apart, by Manhattan length.
       lassign $step kind name source target_name invert
       lassign [dict get $signals $source at] x y
       lassign [inst_centre [find_inst $target_name]] target_x target_y
-      set input $source
-      set index 0
-      while 1 {
-        set role [expr {$index == 0 && $invert ? "inv" : "buf"}]
-        if {$index == 0} {
-          set inst [take_spare $role $x $y]
-        } else {
-          set inst {}
-          set best {}
-          foreach candidate [dict get $spares buf] {
-            if {[dict exists $used [$candidate getName]] || [[spare_output $candidate] getNet] ne "NULL"} {
-              continue
-            }
-            lassign [inst_centre $candidate] cx cy
-            if {hypot($cx - $x, $cy - $y) > $hop} {
-              continue
-            }
-            set left [expr {hypot($cx - $target_x, $cy - $target_y)}]
-            if {$best eq {} || $left < [lindex $best 0]} {
-              set best [list $left $candidate]
-            }
-          }
-          if {$best ne {}} {
-            set inst [lindex $best 1]
-            dict set used [$inst getName] 1
-          }
+      set first [take_spare [expr {$invert ? "inv" : "buf"}] $x $y]
+      if {$first eq {}} {
+        flow_fail "chain $name: no free spare near its source"
+      }
+      set nodes [list $first]
+      foreach candidate [dict get $spares buf] {
+        if {![dict exists $used [$candidate getName]] && [[spare_output $candidate] getNet] eq "NULL"} {
+          lappend nodes $candidate
         }
-        if {$inst eq {}} {
-          flow_fail "chain $name: no free spare $role within [microns $hop] um of ([microns $x], [microns $y])"
-        }
-        $inst setDoNotTouch 0
-        set stage_name [expr {$index == 0 ? "${name}_0" : "${name}_$index"}]
-        connect_input $inst A $input
-        new_output $inst $stage_name
-        lappend report [list $stage_name $role [$inst getName] {*}[inst_centre $inst]]
-        set input $stage_name
-        lassign [inst_centre $inst] x y
-        incr index
-        if {hypot($target_x - $x, $target_y - $y) <= $hop || $index > 20} {
+      }
+      set places {}
+      foreach node $nodes {
+        dict set places $node [inst_centre $node]
+      }
+      set cost [dict create $first 0]
+      set previous {}
+      set open [list $first]
+      set done {}
+      set last {}
+      while {[llength $open] > 0} {
+        set node [lindex [lsort -command {apply {{a b} {
+          expr {[dict get $::cost $a] < [dict get $::cost $b] ? -1 : 1}
+        }}} $open] 0]
+        set open [lsearch -all -inline -not -exact $open $node]
+        dict set done $node 1
+        lassign [dict get $places $node] nx ny
+        if {hypot($target_x - $nx, $target_y - $ny) <= $hop} {
+          set last $node
           break
         }
+        foreach other $nodes {
+          if {[dict exists $done $other]} {
+            continue
+          }
+          lassign [dict get $places $other] ox oy
+          if {hypot($ox - $nx, $oy - $ny) > $hop} {
+            continue
+          }
+          set through [expr {[dict get $cost $node] + abs($ox - $nx) + abs($oy - $ny)}]
+          if {![dict exists $cost $other] || $through < [dict get $cost $other]} {
+            dict set cost $other $through
+            dict set previous $other $node
+            if {$other ni $open} {
+              lappend open $other
+            }
+          }
+        }
+      }
+      if {$last eq {}} {
+        flow_fail "chain $name: no way to $target_name over spare buffers a hop apart"
+      }
+      set path [list $last]
+      while {[dict exists $previous [lindex $path 0]]} {
+        set path [linsert $path 0 [dict get $previous [lindex $path 0]]]
+      }
+      set input $source
+      set index 0
+      foreach inst $path {
+        dict set used [$inst getName] 1
+        $inst setDoNotTouch 0
+        connect_input $inst A $input
+        new_output $inst ${name}_$index
+        lappend report [list ${name}_$index [expr {$index == 0 && $invert ? "inv" : "buf"}] \
+          [$inst getName] {*}[inst_centre $inst]]
+        set input ${name}_$index
+        incr index
       }
       dict set signals $name [dict get $signals $input]
     }

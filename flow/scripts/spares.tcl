@@ -98,9 +98,14 @@ proc nearest_site {target_x target_y width} {
       if {$x1 - $x0 < $width} {
         continue
       }
+      # Nearest site to the target inside the span, rounded towards the
+      # span's middle, so that a span that just fits keeps its last site.
       set x [expr {min(max($target_x, $x0), $x1 - $width)}]
       set x [expr {$row_x0 + (($x - $row_x0 + $site - 1) / $site) * $site}]
-      if {$x + $width > $x1 || [in_keepout $x $row_y [expr {$x + $width}] [expr {$row_y + $height}]]} {
+      if {$x + $width > $x1} {
+        set x [expr {$row_x0 + (($x1 - $width - $row_x0) / $site) * $site}]
+      }
+      if {$x < $x0 || [in_keepout $x $row_y [expr {$x + $width}] [expr {$row_y + $height}]]} {
         continue
       }
       set cost [expr {abs($x - $target_x) + $dy}]

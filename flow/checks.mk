@@ -81,22 +81,24 @@ xprop_sim:
 # The locked bench's clock_ratio run stops at 900 MHz on clk. A patch on a
 # copy of the bench runs those phases at 1000 ps for several seeds. The
 # control runs the same copy on the bridge of release 1.0, rebuilt as for
-# the bridge proof, and must end in a bench error.
+# the bridge proof, and must end in a bench error. For the ECO the copy is
+# of the patched bench, whose control then fails first on the ID.
 CLOCK_RATIO_PATCH := tests/cases/clock_ratio_1ghz.patch
 CLOCK_RATIO_DIR := $(CHECK_DIR)/clock_ratio_1ghz
+CLOCK_RATIO_TB_DIR ?= tb
 CLOCK_RATIO_SEEDS ?= 1 2 3 4
 CLOCK_RATIO_CONTROL_SEED ?= 1
 CLOCK_RATIO_CONTROL_RTL := $(CLOCK_RATIO_DIR)/release_1_0/rtl
-CLOCK_RATIO_BENCH = $(MACRO_MODELS) $(CLOCK_GATE_MODEL) model/lz_model.sv tb/lz_tb_pkg.sv \
+CLOCK_RATIO_BENCH = $(MACRO_MODELS) $(CLOCK_GATE_MODEL) model/lz_model.sv $(CLOCK_RATIO_TB_DIR)/lz_tb_pkg.sv \
   $(CLOCK_RATIO_DIR)/tb/hyrrokkin_lz_tb.sv
 
 clock_ratio_1ghz:
 	$(call need_sim_run,clock_ratio_1ghz)
 	@rm -rf $(CLOCK_RATIO_DIR)
 	@mkdir -p $(CLOCK_RATIO_DIR)/tb $(CLOCK_RATIO_CONTROL_RTL)
-	@cp tb/hyrrokkin_lz_tb.sv $(CLOCK_RATIO_DIR)/tb/
+	@cp $(CLOCK_RATIO_TB_DIR)/hyrrokkin_lz_tb.sv $(CLOCK_RATIO_DIR)/tb/
 	@patch -d $(CLOCK_RATIO_DIR) -p1 --batch --no-backup-if-mismatch --quiet < $(CLOCK_RATIO_PATCH) \
-	  || { echo "FAIL clock_ratio_1ghz: $(CLOCK_RATIO_PATCH) does not apply to tb/"; exit 1; }
+	  || { echo "FAIL clock_ratio_1ghz: $(CLOCK_RATIO_PATCH) does not apply to $(CLOCK_RATIO_TB_DIR)/"; exit 1; }
 	@cp rtl/*.sv $(CLOCK_RATIO_CONTROL_RTL)/
 	@patch -d $(dir $(CLOCK_RATIO_CONTROL_RTL)) -p1 -R --batch --no-backup-if-mismatch --quiet \
 	  < $(BRIDGE_CONTROL_PATCH) || { echo "FAIL clock_ratio_1ghz: $(BRIDGE_CONTROL_PATCH) does not reverse on rtl/"; exit 1; }
@@ -112,7 +114,7 @@ clock_ratio_1ghz:
 	    fi; \
 	  done; \
 	  log=$(CLOCK_RATIO_DIR)/control.log; status=0; \
-	  timeout $(CHECK_TIMEOUT) $(call SIM_RUN,hyrrokkin_lz_tb,$(patsubst rtl/%,$(CLOCK_RATIO_CONTROL_RTL)/%,$(RTL_FILES)) \
+	  timeout $(CHECK_TIMEOUT) $(call SIM_RUN,hyrrokkin_lz_tb,$(addprefix $(CLOCK_RATIO_CONTROL_RTL)/,$(notdir $(RTL_FILES))) \
 	    $(CLOCK_RATIO_BENCH) +test=clock_ratio +seed=$(CLOCK_RATIO_CONTROL_SEED)) > $$log 2>&1 || status=$$?; \
 	  if [ $$status -eq 0 ] && grep -q "^BENCH FAIL" $$log && grep -q "^ERROR at" $$log; then \
 	    echo "control on the bridge of release 1.0: $$(grep -m1 "^ERROR at" $$log)"; \

@@ -129,7 +129,7 @@ eco_signoff_checks: $(ECO_SRC)/.patched
 	$(MAKE) --no-print-directory signoff_checks FINAL_DEF=$(ECO_LAYOUT_DIR)/final.def \
 	  FINAL_GDS=$(ECO_GDS) CHECK_DIR=$(ECO_REPORT_DIR)/checks SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) \
 	  SIGNOFF_PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json \
-	  RTL_FILES="$(ECO_RTL_FILES)"
+	  RTL_FILES="$(ECO_RTL_FILES)" CLOCK_RATIO_TB_DIR=$(ECO_SRC)/tb
 
 # Proofs on the patched copy
 # The mutant proofs and the bridge proof run on the patched harnesses and

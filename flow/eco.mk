@@ -79,8 +79,9 @@ metal_eco: $(ECO_LAYOUT_DIR)/12_metal_eco.odb
 # Final database and GDS of the ECO, under the names that sign-off reads
 ECO_FINAL_FILES := $(foreach ext,odb def v,$(ECO_LAYOUT_DIR)/final.$(ext))
 
-$(ECO_FINAL_FILES) &: $(ECO_LAYOUT_DIR)/12_metal_eco.odb
-	@for ext in odb def v; do cp $(ECO_LAYOUT_DIR)/12_metal_eco.$$ext $(ECO_LAYOUT_DIR)/final.$$ext; done
+$(ECO_FINAL_FILES) &: $(ECO_LAYOUT_DIR)/12_metal_eco.odb $(FINAL_DB_SCRIPTS)
+	@for ext in def v; do cp $(ECO_LAYOUT_DIR)/12_metal_eco.$$ext $(ECO_LAYOUT_DIR)/final.$$ext; done
+	$(call final_db,$(ECO_LAYOUT_DIR)/final.def,$(ECO_LAYOUT_DIR)/final.odb)
 	@echo "[eco_final] 12_metal_eco"
 
 eco_final: $(ECO_FINAL_FILES)

@@ -19,12 +19,25 @@ $(eval $(call layout_stage,route_global,9_route_global,$(LAYOUT_DIR)/8_cts_repai
 $(eval $(call layout_stage,route_detail,10_route_detail,$(LAYOUT_DIR)/9_route_global.odb $(ROUTE_COMMON)))
 $(eval $(call layout_stage,eco,11_eco,$(LAYOUT_DIR)/10_route_detail.odb $(ROUTE_COMMON)))
 
-# Final database: a copy of the last stage, under the names that sign-off reads
+# Final layout: the last stage's DEF and netlist under the names that
+# sign-off reads, and a database read back from that DEF. Sign-off and the
+# metal-only ECO both work from the DEF, and the hand-off views of the base
+# and of the ECO then come from databases made the same way: read from the
+# stage's own database, the timing models differed by up to 10 ps.
 FINAL_FILES := $(foreach ext,odb def v,$(LAYOUT_DIR)/final.$(ext))
-$(eval $(call stamp_rule,final,$(LAYOUT_DIR)/$(FINAL_STAGE).odb,FINAL_STAGE))
+FINAL_DB_SCRIPTS := flow/scripts/supply_pins_last.py flow/scripts/final_db.tcl
+$(eval $(call stamp_rule,final,$(LAYOUT_DIR)/$(FINAL_STAGE).odb $(FINAL_DB_SCRIPTS),FINAL_STAGE))
+
+# final_db DEF ODB
+define final_db
+	python3 flow/scripts/supply_pins_last.py $(1) $(2).def
+	$(call run_stage,final_db,FINAL_DB_DEF=$(2).def FINAL_DB_ODB=$(2) $(LAYOUT) $(FLOW_DIR)/scripts/final_db.tcl)
+	@rm -f $(2).def
+endef
 
 $(FINAL_FILES) &: $(STAMP_DIR)/final.hash $(LAYOUT_DIR)/$(FINAL_STAGE).odb
-	@for ext in odb def v; do cp $(LAYOUT_DIR)/$(FINAL_STAGE).$$ext $(LAYOUT_DIR)/final.$$ext; done
+	@for ext in def v; do cp $(LAYOUT_DIR)/$(FINAL_STAGE).$$ext $(LAYOUT_DIR)/final.$$ext; done
+	$(call final_db,$(LAYOUT_DIR)/final.def,$(LAYOUT_DIR)/final.odb)
 	@echo "[final] $(FINAL_STAGE)"
 
 final: $(FINAL_FILES)

@@ -347,10 +347,11 @@ inputs without a mismatch.
        bridge that must fail), run r19; bench runs ``apb``,
        ``reset_core`` and ``reset_apb``; ``make bridge_proof``
    * - M1
-     - A tap on a register's own output net changes that net's wires. The
-       QN net of ``u_page_in.ready_q`` runs on M6 from x = 63.9 to
-       100.4 um, and that of ``u_apb_regs.held_addr[8]`` on M6 and M7, so
-       routing either again on M2 to M5 changes the frozen layers.
+     - A tap on a register's own output net changes that net's wires. In
+       the first base the QN net of ``u_page_in.ready_q`` ran on M6 from
+       x = 63.9 to 100.4 um, and that of ``u_apb_regs.held_addr[8]`` on M6
+       and M7, so routing either again on M2 to M5 changes the frozen
+       layers.
      - high
      - The ECO taps a copy of the signal behind a buffer or inverter of the
        base whose net stays below M6, with a spare inverter where the copy

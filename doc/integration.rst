@@ -7,9 +7,9 @@ the page DMA on its west side and the entropy coder on its east side, with
 the controller's APB on its south side. It is delivered as one flat hard
 block, ``hyrrokkin_lz``, on the seven-layer ASAP7 stack. The ports and
 registers are specified in the interface specification. These notes cover
-what the engine tile must provide and expect. Figures come from run r16,
-the sign-off of release 2.0's layout at 1 GHz, unless a line names another
-run.
+what the engine tile must provide and expect. Figures come from run r21,
+the sign-off of release 2.1's layout (the metal-only ECO on the base of run
+r20) at 1 GHz, unless a line names another run.
 Figures that rest on the SRAMs' typical-only views or on the specification's macro power are
 estimates.
 
@@ -58,9 +58,9 @@ the routed design by our own clock report:
 ====== ================= ======== ===================
 Corner Insertion delay   Skew     SRAM clock pins
 ====== ================= ======== ===================
-SS     287.8 ps          32.6 ps  213.8 to 237.3 ps
-TT     228.0 ps          28.1 ps  169.9 to 192.1 ps
-FF     196.6 ps          26.9 ps  146.3 to 168.4 ps
+SS     283.8 ps          36.8 ps  217.6 to 234.9 ps
+TT     227.0 ps          32.3 ps  178.2 to 186.6 ps
+FF     197.4 ps          30.7 ps  156.4 to 163.0 ps
 ====== ================= ======== ===================
 
 The port budgets count from the mean register arrival, so a tile that taps
@@ -78,6 +78,40 @@ has ``clk`` at 1 GHz against 250 MHz, and ``make bridge_proof`` leaves both
 clocks free. With ``clk`` stopped and ``rst_n`` high, register accesses
 wait with ``apb_pready`` low until ``clk`` runs. In scan shift one 100 MHz
 clock drives both ``clk`` and ``pclk``.
+
+
+Release 2.1
+===========
+
+Release 2.1 is release 2.0's design with spare cells in its base layers and
+a metal-only change on them. The tile keeps 2.0's outline, 465 pins, pin
+order, abstract and bump list (``make handoff_compare`` against 2.0's views
+finds them equal, run r20).
+
+The base layers hold 52 groups of spare cells, named
+``spare_<group>_<role>``, 1,040 cells in all (specification, Spare cells).
+Each group has three NAND2, three NOR2, two AND2, two OR2, an AO21, an OA21,
+an XOR2, two inverters, three buffers, a scan flop and the tie cell that
+holds every unused input low. The spare flops are clocked by ``clk`` through
+the core clock tree and stay off the scan chains, whose lengths are those of
+2.0. Every standard cell lies within 31.4 um of a group. Because the spares
+go in after detailed placement and the clock tree, repair and routing are
+built anew around them, every timing arc of the views moves against 2.0, by
+up to 69.9 ps (``s_axis_*`` setup arcs at slow), and
+``flow/handoff_changed_arcs.txt`` lists them by interface. The tile's timing
+must be run again on the 2.1 views.
+
+The metal revision is in ID[15:0]. The base layers are drawn for revision
+1 (ID 0x4C5A_0001, STATUS bits 1 and 2 read 0). Release 2.1 ships revision
+2, which cuts only the masks of M1 to M5 and V1 to V4 again: ID reads
+0x4C5A_0002, STATUS[1] follows ``m_tok_valid`` and STATUS[2]
+``s_axis_tready`` (interface specification, Registers). Against the base,
+revision 2 moves only ``m_tok_valid``'s clock to output, by +25.3 ps at slow
+and +12.5 ps at fast, since its register now also drives a spare inverter
+(``eco/changed_arcs.txt``); every other arc stays within 0.8 ps. The
+hand-off views of release 2.1 are those of revision 2 (``make
+eco_handoff``). A later metal-only change takes the next revision and starts
+from the same base layers.
 
 
 Release 2.0
@@ -130,15 +164,16 @@ Timing at the tile
 The timing views leave out the bounds between ``core_clk`` and ``apb_clk``
 (one core period as a maximum delay, and no hold check) and the maximum
 delay of the resets. The tile's constraints must apply them. The block keeps
-+6.5 ps of hold slack at FF in ``func`` and in ``shift`` at sign-off, on a
-write data pin of a history bank. Its repair aims at 10 ps by the flow's own
++9.0 ps of hold slack at FF in ``func`` and in ``shift`` at sign-off, on a
+scan input inside the history (release 2.0: +6.5 ps on a write data pin of a
+history bank). Its repair aims at 10 ps by the flow's own
 extraction, because a flat check of the tile can read the block's internal
 hold a few picoseconds worse than the block alone (the tile's clock driver
 and wires change the slew at ``clk``), but sign-off's extraction reads
-those paths about 3.5 ps lower. Release 1.2 kept +9.2 ps. A tile check
-that reads the block's hold more than 6.5 ps worse than sign-off must be
-raised with us. Setup keeps +76.4 ps at SS in ``func``, from the cost window
-into a price lane's sum, and +91.4 ps on the path to ``scan_out[2]``.
+those paths a few picoseconds lower. Release 1.2 kept +9.2 ps. A tile check
+that reads the block's hold more than 9.0 ps worse than sign-off must be
+raised with us. Setup keeps +71.9 ps at SS in ``func``, from ``s_axis_tlast``
+to the page input's mode register (release 2.0: +76.4 ps).
 
 
 Resets
@@ -204,14 +239,13 @@ every engine at the same phase, which an engine pitch that is a multiple of
 
 Rails run on M1 and M2, and straps on M5, M6 and M7. The grid takes 12.8%
 of the M6 tracks and 25.8% of the M7 tracks. On the sustained workload at
-1 GHz the block draws 61.2 mW at the typical corner (56.5 mW at 900 MHz in
-release 1.2), 49.6 mW of it in the SRAMs, whose power comes from their
-Liberty views and the specification's estimates, so power and drop are
-estimates. The block's static drop from the points down is 2.61% (18.2 mV)
-on VDD and 2.65% (18.6 mV) on VSS, against 3% per rail (1.2: 2.41% and
-2.33%). Since the drops of the two levels add, the tile's grid must bring
-the points to within 0.39% of the supply on VDD and 0.35% on VSS for a
-chip limit of 3%.
+1 GHz the block draws 61.5 mW at the typical corner (61.2 mW in release
+2.0), 49.6 mW of it in the SRAMs, whose power comes from their Liberty
+views and the specification's estimates, so power and drop are estimates.
+The block's static drop from the points down is 2.66% (18.6 mV) on VDD and
+2.67% (18.7 mV) on VSS, against 3% per rail (2.0: 2.61% and 2.65%). Since
+the drops of the two levels add, the tile's grid must bring the points to
+within 0.34% of the supply on VDD and 0.33% on VSS for a chip limit of 3%.
 
 
 Scan
@@ -224,7 +258,8 @@ flops of the ``pclk`` domain at its end, behind one lockup latch, so a
 single scan clock on ``clk`` and ``pclk`` shifts every chain. While the chains
 shift, ``scan_mode`` and ``scan_en`` are high. ``scan_mode`` holds the reset
 synchronizers released and the clock gates enabled, and must be low in
-functional operation. The shift budget is 4 ns each way at 100 MHz.
+functional operation. The shift budget is 4 ns each way at 100 MHz. The 52
+spare flops are scan flops with SE and SI tied low, off every chain.
 
 
 Programming the price tables

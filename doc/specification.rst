@@ -915,14 +915,17 @@ Release 2.1's change adds STATUS bits 1 and 2 and sets the ID revision to 2
 (interface, Registers). The new read data enter the D inputs of
 ``held_rdata[2:0]``, which load in the core cycle that serves a register
 read, so the bits are sampled in that cycle. ``m_tok_valid`` comes from the
-east edge and ``s_axis_tready`` from the page input's register beside the
-walker channel, 73 and 170 um from the bridge. Each is tapped by a spare
-inverter or buffer beside its register, so the register and its port see one
-input pin more, and the signal crosses to the bridge on spare buffers at most
-45 um apart (one for ``m_tok_valid``, three for ``s_axis_tready``). The
-longest new path leaves 245.8 ps of setup slack at the slow corner and
-57.4 ps of hold slack at the fast one in the flow's own extraction (run r21),
-so neither needed a cell beyond the plan's.
+east edge, 73 um from the bridge, and ``s_axis_tready`` from the page
+input's register beside the walker channel, whose own net runs on M6, so it
+is tapped on a copy behind a hold buffer of the base. Each signal is taken
+by a spare inverter or buffer beside its source and crosses to the bridge on
+spare buffers at most 45 um apart, chosen as the shortest such way: an
+inverter and one buffer for ``m_tok_valid``, and nine buffers for
+``s_axis_tready``, which pass north around history column B. On sign-off's
+parasitics of the ECO (run r21) the ``s_axis_tready`` path keeps 227.6 ps of
+setup slack at the slow corner, the crossing paths from ``held_addr`` 262.0
+ps of their one-period bound, and the new paths at least 57.5 ps of hold at
+the fast corner, so no cell beyond the plan's was needed.
 
 Size
 ====

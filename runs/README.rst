@@ -8,8 +8,10 @@ the fast corner. Overflow is global routing's, and DRC counts sign-off's
 violations.
 
 ``signoff.csv`` is generated: ``signoff run signoff/hyrrokkin_lz.toml
---record`` writes its rows, from the whole sign-off of run r16 (release
-2.0, 1.000 ns), and later runs are held to its figures. Releases 1.0 to 1.2
+--record`` writes its rows, and the same with ``hyrrokkin_lz_eco.toml`` the
+ECO's, from the whole sign-offs of runs r20 and r21 (release 2.1,
+1.000 ns), and later runs are held to its figures. Release 2.0 recorded
+r16's, in the file at its commit. Releases 1.0 to 1.2
 recorded theirs at 1.111 ns, in the file at their commits. The record of
 each run is in the file named in the first column.
 
@@ -220,3 +222,23 @@ each run is in the file named in the first column.
      - 0
      - as r16
      - as r16
+   * - `r20_spare_cells.rst <r20_spare_cells.rst>`_
+     - 8d64054
+     - base of 2.1 with spare cells, GDS, whole sign-off, SIGNOFF PASS
+     - +68.6
+     - 0
+     - +9.0
+     - 15
+     - 0
+     - 45,949 synthesized, 53,649 placed without fill (1,040 spares)
+     - 8,963 cells, 23,986 macros
+   * - `r21_metal_eco.rst <r21_metal_eco.rst>`_
+     - 7e66dea
+     - metal-only ECO on r20, GDS, whole sign-off, SIGNOFF PASS
+     - +71.9
+     - 0
+     - +9.0
+     - not routed globally (62 nets routed on M2 to M5)
+     - 0
+     - 45,849 synthesized (patched RTL), 53,649 placed, 0 added
+     - 8,963 cells, 23,986 macros

@@ -12,13 +12,14 @@ at M7, clocked at 1 GHz, with its APB register port in a clock of its own
 
 ![Floorplan of the routed design](doc/images/floorplan.png)
 
-The picture shows the routed design of release 2.0 (run r16), drawn from the
+The picture shows the routed base of release 2.1 (run r20), drawn from the
 final database by `make floorplan_picture`, with the macros labelled by
 function and the cells shaded by unit: the history banks and the head table
 on the west, the four tree banks in the middle with the walker's logic below
 them, the match lists, and the price tables, lanes and cost window in the
-east, with the choices and the trace at the east edge. Release 2.1's base
-adds 52 groups of spare cells over the same floorplan.
+east, with the choices and the trace at the east edge. The 52 spare groups
+are the small green squares on a grid, in the channels between the macros
+too. The ECO's layout has the same cells in the same places.
 
 **Release 2.1 is release 2.0's design with spare cells in its base layers,
 and a first metal-only ECO on that base.** The base (`rtl/`, the locked

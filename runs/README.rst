@@ -242,3 +242,24 @@ each run is in the file named in the first column.
      - 0
      - 45,849 synthesized (patched RTL), 53,649 placed, 0 added
      - 8,963 cells, 23,986 macros
+   * - `r22_eco_drc_windows.rst <r22_eco_drc_windows.rst>`_
+     - 8061615
+     - DRC only, 30 further draws on r21's layout over the ECO's 77 windows
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in 532 of 693 windows, 76 of the ECO's 77
+     - as r21
+     - as r21
+   * - `r23_release.rst <r23_release.rst>`_
+     - 8061615
+     - release sign-off of 2.1, base and ECO from a fresh clone, release
+       bars in the checkout, SIGNOFF PASS both
+     - +68.6 base, +71.9 ECO
+     - 0
+     - +9.0
+     - as r20
+     - 0
+     - as r20 and r21
+     - as r20

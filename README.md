@@ -27,7 +27,7 @@ and a first metal-only ECO on that base.** The base (`rtl/`, the locked
 the ECO on its routed layout (run r21) `SIGNOFF PASS hyrrokkin_lz_eco: 29
 passed`, with no cell added, removed, moved or resized and the wires of V5,
 M6, V6 and M7 unchanged. Every own check passed on both. The release record
-is run r23.
+is run r23, at commit 8061615.
 
 Release 2.1 changes, against 2.0:
 
@@ -71,7 +71,7 @@ and static drop on the macros' estimated power, so those are estimates.
 | Grid share of tracks | M7 <= 30%, M6 <= 15% | M7 25.8%, M6 12.8% | r21 |
 | Static IR drop per rail | <= 3% | VDD 2.66% (18.6 mV), VSS 2.67% (18.7 mV) | r21 |
 | No shape on M8, M9, V7, V8 | none | none | r21 |
-| DRC and LVS | clean | 0 violations in every draw; every one of the 77 windows that the ECO touches checked (see r22); LVS clean | r21, r22 |
+| DRC and LVS | clean | 0 violations in every draw; 31 draws on the ECO's layout checked 532 of 693 windows and 76 of the 77 that the ECO touches (window 10,12 not drawn); LVS clean | r21, r22 |
 | Spare cells within reach | every standard cell within 40 um of a group | 31.38 um at most, 52 groups | r20 |
 | Metal-only ECO | only M1 to M5 and V1 to V4 cut again | 0 cells added, removed, moved or resized; 0 changes on V5, M6, V6, M7; 62 nets rerouted (goal 62) | r21 |
 | Register port at any clock ratio | correct for any ratio and phase | bench run `clock_ratio` passes, and at 1 GHz in place of 900 MHz (`make clock_ratio_1ghz`) on the base and on the patched bench; `make bridge_proof` proved on both; the controls fail | r20, r21 |
@@ -89,7 +89,7 @@ Closed in release 2.1 (r20 to r23): the spare-cell plan and its stage, the
 base signed off in the same tile, the metal-only ECO on it with its own
 configuration and frozen layers, the patched bench with its status run and
 a control that fails on the base, the ECO's equivalence proof, DRC draws
-over every window the ECO touches, and CI with the ECO.
+over the windows the ECO touches (all but one), and CI with the ECO.
 
 Open and weak points:
 
@@ -108,9 +108,11 @@ Open and weak points:
   (review row G2), so the signed-off bench itself has no phase at the
   rating. The ECO's control of that check fails on the new ID, not on the
   bridge fault that the base's control finds.
-- The DRC deck runs on a fifth of the die's 693 windows in each run, and
-  only the ECO's 77 windows were drawn until all were checked; the others
-  were checked as the draws fell (r22).
+- The DRC deck runs on a fifth of the die's 693 windows in each run. On the
+  ECO's layout 31 draws checked 532 windows, 76 of the 77 that the ECO
+  touches; window 10,12, which holds one hop of the `s_axis_tready` chain,
+  was never drawn and is not checked (r22). The base's own draws checked
+  201 windows, and outside the ECO's windows the two layouts are the same.
 - The fakeram macros have no layout, so DRC and LVS see them as black boxes.
 - The sign-off command counts mutants 11, 94, 96 and 109 of its draw as
   survivors, on the base and on the ECO. `make mutant_proofs` and `make

@@ -136,9 +136,7 @@ equiv: $(LAYOUT_DIR)/$(EQUIV_STAGE).odb
 	$(call run_stage,equiv,cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) job.yaml)
 
 include flow/route.mk
-include flow/eco.mk
 include flow/drc.mk
-include flow/eco_drc.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/mutant_proofs.mk
@@ -153,56 +151,42 @@ CI_DIR := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Continuous integration
-# The base's bench, coverage and mutants, its mutant proofs and the bridge
-# proof with its control, the clock_ratio run at 1 GHz with its control, and
-# the flow through placement with the placement's own checks, equivalence of
-# the placed netlist and the early sign-off run on the placed DEF. Then the
-# ECO: its patches applied, the patched bench with coverage and mutants at
-# 1.000 ns, the proofs on the patched copy, and the ECO stage on the routed
-# base with the equivalence proof of its netlist. The parts run side by side.
-CI_ECO_CHECKS ?= lock,design,bench,coverage,mutants
+# The bench, coverage and mutants, the mutant proofs and the bridge proof
+# with its control, the clock_ratio run at 1 GHz with its control, and the
+# flow through placement with the placement's own checks, equivalence of the
+# placed netlist and the early sign-off run on the placed DEF. The parts run
+# side by side.
 CI_JOBS ?= 4
-CI_PARTS := ci_function ci_eco_function mutant_proofs bridge_proof clock_ratio_1ghz ci_layout \
-  eco_mutant_proofs eco_bridge_proof ci_eco_layout
+CI_PARTS := ci_function mutant_proofs bridge_proof clock_ratio_1ghz ci_layout
 
 .PHONY: $(CI_PARTS)
 
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
 
-ci_eco_function: $(ECO_SRC)/.patched
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(CI_DIR)/eco_function
-
 ci_layout: check_targets
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_place_detail
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place_detail.def -j $(THREADS) --out $(CI_DIR)/early
 
-ci_eco_layout: eco_final
-	$(MAKE) --no-print-directory eco_equiv
-
 ci:
-	$(MAKE) --no-print-directory $(ECO_SRC)/.patched
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 	@echo "ci: all checks passed"
 
-# Sign-off: the base layout and the ECO on it to GDS, equivalence of each
-# routed netlist with its RTL, the own checks, then every check of the
-# sign-off command on each configuration. The command's verdict is the last
-# line of each run; SIGNOFF OPEN means that only pending items failed.
+# Sign-off: the layout to GDS, equivalence of the routed netlist with the
+# RTL, the own checks, then every check of the sign-off command. The
+# command's verdict is the last line; SIGNOFF OPEN means that only pending
+# items failed.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 
-signoff: route eco_route
+signoff: route
 	$(MAKE) equiv EQUIV_STAGE=final
 	$(MAKE) signoff_checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
-	$(MAKE) eco_equiv
-	$(MAKE) eco_signoff_checks
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIV_DIR) \
 	  $(BUILD)/$(TOP).png $(BUILD)/$(TOP)_floorplan.png $(BUILD)/handoff $(BUILD)/handoff_work \
-	  $(MUTANT_PROOF_DIR) $(BRIDGE_PROOF_DIR) $(ECO_DIR)
+	  $(MUTANT_PROOF_DIR) $(BRIDGE_PROOF_DIR)
 
 FORCE:

@@ -65,7 +65,8 @@
       "+test=apb",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=clock_ratio"
+      "+test=clock_ratio",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,8 +81,7 @@ xprop_sim:
 # The locked bench's clock_ratio run stops at 900 MHz on clk. A patch on a
 # copy of the bench runs those phases at 1000 ps for several seeds. The
 # control runs the same copy on the bridge of release 1.0, rebuilt as for
-# the bridge proof, and must end in a bench error. For the ECO the copy is
-# of the patched bench, whose control then fails first on the ID.
+# the bridge proof, and must end in a bench error.
 CLOCK_RATIO_PATCH := tests/cases/clock_ratio_1ghz.patch
 CLOCK_RATIO_DIR := $(CHECK_DIR)/clock_ratio_1ghz
 CLOCK_RATIO_TB_DIR ?= tb

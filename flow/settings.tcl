@@ -200,9 +200,3 @@ set spare_reach_margin 6.0
 set spare_pin_field 2.0
 set spare_search_rows 16
 
-# Metal-only ECO
-# The router may cut M1 to M5 and V1 to V4 again. A chain of spare buffers
-# takes one group pitch and a little more per hop.
-set eco_route_layers {M1 M2 M3 M4 M5}
-set eco_signal_layers M2-M5
-set spare_hop 45.0

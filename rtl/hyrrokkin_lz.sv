@@ -431,6 +431,8 @@ module hyrrokkin_lz
     .page_sent              (page_sent),
     .search_busy            (search_busy),
     .price_busy             (price_busy),
+    .token_valid            (m_tok_valid),
+    .input_open             (s_axis_tready),
     .tbl_req                (tbl_req),
     .tbl_write              (tbl_write),
     .tbl_index              (tbl_index),

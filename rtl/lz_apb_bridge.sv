@@ -39,6 +39,8 @@ module lz_apb_bridge
   input  logic        page_sent,
   input  logic        search_busy,
   input  logic        price_busy,
+  input  logic        token_valid,
+  input  logic        input_open,
 
   // Price tables
   output logic        tbl_req,
@@ -145,7 +147,7 @@ module lz_apb_bridge
     if (!held_write) begin
       if (hit_id) register_data = ID_VALUE;
       if (hit_param) register_data[3:0] = 4'(PRICE_LANES);
-      if (hit_status) register_data[0] = search_busy | price_busy;
+      if (hit_status) register_data[2:0] = {input_open, token_valid, search_busy | price_busy};
       if (hit_error) register_data[1:0] = error_flags;
       if (hit_pages) register_data = pages;
     end

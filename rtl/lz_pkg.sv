@@ -36,6 +36,6 @@ package lz_pkg;
   localparam logic [11:0] REG_ERROR = 12'h00C;
   localparam logic [11:0] REG_PAGES = 12'h010;
   localparam logic [11:0] REG_PRICE = 12'h400;
-  localparam logic [31:0] ID_VALUE = 32'h4C5A_0001;
+  localparam logic [31:0] ID_VALUE = 32'h4C5A_0002;
 
 endpackage

@@ -89,3 +89,10 @@ max = 36.0
 [[goal]]
 figure = "die_area_um2"
 max = 67372.0
+
+# Power on the sustained workload in func at the typical corner, macros at
+# their Liberty power plus the estimates above: a third below the 61.5 mW of
+# the tile whose SRAM clocks run in every cycle
+[[goal]]
+figure = "power_mw"
+max = 40.0

@@ -24,6 +24,8 @@ module proof_bridge
   input  logic        page_sent,
   input  logic        search_busy,
   input  logic        price_busy,
+  input  logic        token_valid,
+  input  logic        input_open,
 
   input  logic        table_grant,
   input  logic [11:0] table_noise,
@@ -130,6 +132,8 @@ module proof_bridge
     .page_sent              (page_sent),
     .search_busy            (search_busy),
     .price_busy             (price_busy),
+    .token_valid            (token_valid),
+    .input_open             (input_open),
     .tbl_req                (tbl_req),
     .tbl_write              (tbl_write),
     .tbl_index              (tbl_index),
@@ -321,7 +325,7 @@ module proof_bridge
       word_error = !(word == 10'h003 || word_price);
     end else begin
       word_error = !(word <= 10'h004 || word_price);
-      if (word == 10'h000) word_data = 32'h4C5A_0001;
+      if (word == 10'h000) word_data = 32'h4C5A_0002;
       if (word == 10'h001) word_data = 32'(PRICE_LANES);
       if (word == 10'h002 || word == 10'h003 || word == 10'h004) word_data_known = 1'b0;
       if (word_price) word_data = 32'(word - 10'h100);

@@ -14,6 +14,8 @@ module proof_register_port (
   input  logic        page_sent,
   input  logic        search_busy,
   input  logic        price_busy,
+  input  logic        token_valid,
+  input  logic        input_open,
   input  logic        tbl_ack,
   input  logic [11:0] tbl_rdata,
   output logic        differ
@@ -136,6 +138,8 @@ module proof_register_port (
     .page_sent              (page_sent),
     .search_busy            (search_busy),
     .price_busy             (price_busy),
+    .token_valid            (token_valid),
+    .input_open             (input_open),
     .tbl_req                (tbl_req),
     .tbl_write              (tbl_write),
     .tbl_index              (tbl_index),

@@ -153,3 +153,16 @@ clock_report_$(1)_$(2):
 clock_report: clock_report_$(1)_$(2)
 endef
 $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report_rule,$(mode),$(corner)))))
+
+# Power by unit and kind from the sign-off run's power and activity, with
+# each SRAM's ce duty and each clock gate's enable duty on the workload.
+# POWER_BEFORE names an earlier run's folder for a before column.
+POWER_RUN ?= $(BUILD)/signoff/$(TOP)
+POWER_BEFORE ?=
+POWER_REPORT ?= $(REPORT_DIR)/power_breakdown.rpt
+
+.PHONY: power_breakdown
+power_breakdown:
+	@mkdir -p $(REPORT_DIR)
+	python3 flow/scripts/power_breakdown.py $(POWER_RUN) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
+	  --limits signoff/$(TOP).limits.toml --report $(POWER_REPORT)

@@ -91,7 +91,8 @@ puts "corner $corner, constraints $sdc_path, parasitics $parasitics$stale_note"
 
 # Clock tree pins
 # The tree is walked from each clock's source ports through buffers,
-# inverters and clock gates. Register clock pins and macro pins end it.
+# inverters and clock gates. Register clock pins and macro pins end it, and
+# each macro pin keeps whether a gate stands on its path.
 set tree_pins {}
 set sinks {}
 set macro_sinks {}
@@ -102,7 +103,7 @@ foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set bterm [$block findBTerm [get_full_name $source]]
     if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      lappend frontier [list [$bterm getNet] 0]
+      lappend frontier [list [$bterm getNet] 0 0]
     }
   }
 }
@@ -112,7 +113,7 @@ if {[llength $frontier] == 0} {
 while {[llength $frontier] > 0} {
   set next {}
   foreach entry $frontier {
-    lassign $entry net inverted
+    lassign $entry net inverted gated
     if {[dict exists $visited [$net getName]]} {
       continue
     }
@@ -126,13 +127,13 @@ while {[llength $frontier] > 0} {
       set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
       lappend tree_pins $pin_name
       if {[$master isBlock]} {
-        lappend macro_sinks [list $pin_name $inverted]
+        lappend macro_sinks [list $pin_name $inverted $gated]
       } elseif {[string match ICG* [$master getName]]} {
         if {[[$iterm getMTerm] getName] eq "CLK"} {
           set output [$inst findITerm GCLK]
           lappend tree_pins "[$inst getName]/GCLK"
           if {[$output getNet] ne "NULL"} {
-            lappend next [list [$output getNet] $inverted]
+            lappend next [list [$output getNet] $inverted 1]
           }
         }
       } elseif {[$master isSequential]} {
@@ -141,7 +142,7 @@ while {[llength $frontier] > 0} {
         set output [$inst findITerm Y]
         lappend tree_pins "[$inst getName]/Y"
         if {[$output getNet] ne "NULL"} {
-          lappend next [list [$output getNet] [expr {$inverted ^ [regexp {INV} [$master getName]]}]]
+          lappend next [list [$output getNet] [expr {$inverted ^ [regexp {INV} [$master getName]]}] $gated]
         }
       } else {
         lappend unknown_cells $pin_name
@@ -172,6 +173,18 @@ foreach inst [$block getInsts] {
 }
 if {[llength $off_tree] > 0} {
   lappend failures "[llength $off_tree] macro clock pins off the clock tree, such as [plain_name [lindex $off_tree 0]]"
+}
+
+# Every macro clock is gated, since a free-running SRAM clock costs the
+# macro's clock energy in every cycle.
+set ungated {}
+foreach entry $macro_sinks {
+  if {![lindex $entry 2]} {
+    lappend ungated [lindex $entry 0]
+  }
+}
+if {[llength $ungated] > 0} {
+  lappend failures "[llength $ungated] macro clock pins without a clock gate on their path, such as [plain_name [lindex $ungated 0]]"
 }
 
 # Latency of a sink: the arrival of its active edge, less half a period
@@ -215,12 +228,14 @@ if {$judged_clock ne ""} {
     }
   }
   set macro_latencies {}
+  set macro_lines {}
   foreach entry $macro_sinks {
     set latency [sink_latency $entry $period]
     if {$latency eq {}} {
       lappend missing [lindex $entry 0]
     } else {
       lappend macro_latencies $latency
+      lappend macro_lines [list [lindex $entry 0] $latency [get_property [get_pins [lindex $entry 0]] slew_max]]
     }
   }
   if {[llength $latencies] == 0} {
@@ -239,6 +254,14 @@ if {$judged_clock ne ""} {
   puts [format "  latest   %7.1f ps  %s" $latest [plain_name $worst_pin]]
   puts [format "  earliest %7.1f ps  %s" $earliest [plain_name $best_pin]]
   puts [format "  register skew %.1f ps" $skew]
+  # Each macro's lead over the mean register arrival
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 0}]] / [llength $latencies]}]
+  puts [format "  mean register arrival %.1f ps" $mean]
+  puts [format "  %-56s %10s %10s %10s" "macro clock pin" insertion lead slew]
+  foreach line [lsort -index 0 $macro_lines] {
+    lassign $line pin_name latency slew
+    puts [format "  %-56s %10.1f %10.1f %10.1f" [plain_name $pin_name] $latency [expr {$mean - $latency}] $slew]
+  }
   if {[llength $macro_latencies] > 0} {
     set macro_earliest [tcl::mathfunc::min {*}$macro_latencies]
     set macro_latest [tcl::mathfunc::max {*}$macro_latencies]

@@ -142,6 +142,61 @@ foreach net [lrange $trunk_nets 0 end-1] {
   set_dont_touch [$net getName]
 }
 
+# SRAM clock gates
+# Each macro's clock comes from the clock gate in its wrapper. A clock
+# buffer is added behind the gate to drive the macro pin, since the gate's
+# own output is too weak for it, and both are placed beside the pin. The
+# gate's clock input is taken off the tree while the tree is built, so that
+# the builder neither balances it nor buffers below it, and is hung on the
+# tree afterwards.
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_gates {}
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro_instances]] {
+  set iterm [$inst findITerm $sram_clock_pin]
+  set gated_net [$iterm getNet]
+  set gate [expr {$gated_net eq "NULL" ? "NULL" : [$gated_net getFirstDriverInst]}]
+  if {$gate eq "NULL" || ![clock_gate_instance $gate]} {
+    flow_fail "[$inst getName] clock pin is not driven by a clock gate"
+  }
+  if {[$gated_net getITermCount] != 2} {
+    flow_fail "the gate of [$inst getName] drives [expr {[$gated_net getITermCount] - 1}] pins, not its macro alone"
+  }
+  [$gate findITerm CLK] disconnect
+
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clk_buf_$index]
+  set pin_net [odb::dbNet_create $block sram_clk_$index]
+  $pin_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $pin_net
+  [$buffer findITerm Y] connect $pin_net
+  [$buffer findITerm A] connect $gated_net
+
+  # Beside the pin, outside the halo, on the macro's pin side
+  set pin_box [$iterm getBBox]
+  set macro_box [$inst getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set buffer_width [microns [$sram_buffer_master getWidth]]
+  set gate_width [microns [[$gate getMaster] getWidth]]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {[microns [$macro_box xMin]] - $macro_halo - $buffer_width}]
+    set gate_x [expr {$buffer_x - $gate_width}]
+  } else {
+    set buffer_x [expr {[microns [$macro_box xMax]] + $macro_halo}]
+    set gate_x [expr {$buffer_x + $buffer_width}]
+  }
+  set y [row_y $pin_y]
+  $buffer setLocation [dbu $buffer_x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  $gate setLocation [dbu $gate_x] [dbu $y]
+  $gate setPlacementStatus PLACED
+  lappend sram_gates [list $iterm $gate $buffer]
+  incr index
+}
+check_supplies
+detailed_placement
+
 # Tree below the tap
 # core_clk is defined at the tap's output while the tree is built, so that
 # the builder takes the tap as its root and balances the gated branches
@@ -185,11 +240,11 @@ proc tree_nets {root} {
 }
 
 # SRAM clock pins
-# The builder gives each SRAM a leaf buffer of its own beside the clock pin,
-# balanced with the registers. That buffer's input is moved up the tree, to
-# the net that brings the pin closest to the mean register arrival less the
-# lead, so that the SRAMs' 50 ps hold needs few delay cells on their inputs.
-# Each pass corrects the choice by the arrival measured at the pin.
+# Each gate's clock input goes to the tree net that brings its macro's pin
+# closest to the mean register arrival less the lead, so that the SRAMs' 50
+# ps hold needs few delay cells on their inputs. The gate and its buffer
+# stay below that net. Each pass corrects the choice by the arrival
+# measured at the pin.
 set slow_scene func_slow
 
 proc mean_register_arrival {scene} {
@@ -206,51 +261,60 @@ proc iterm_point {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# An SRAM that shares its leaf net gets a buffer of its own first.
+# First hang: the tree net with a pin nearest the gate
+set tree [tree_nets $tap_net]
 set sram_buffers {}
-set index 0
-foreach inst [macro_instances] {
-  set iterm [$inst findITerm $sram_clock_pin]
-  set net [$iterm getNet]
-  set driver [$net getFirstDriverInst]
-  if {$driver eq "NULL"} {
-    flow_fail "[$iterm getName] has no clock driver after the tree"
+foreach entry $sram_gates {
+  lassign $entry iterm gate buffer
+  set input [$gate findITerm CLK]
+  lassign [iterm_point $input] gate_x gate_y
+  set nearest {}
+  foreach net $tree {
+    foreach pin [$net getITerms] {
+      lassign [iterm_point $pin] x y
+      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+      if {$nearest eq {} || $distance < [lindex $nearest 1]} {
+        set nearest [list $net $distance]
+      }
+    }
   }
-  if {[$net getITermCount] > 2} {
-    set buffer [odb::dbInst_create $block [$driver getMaster] sram_clk_buf_$index]
-    set own_net [odb::dbNet_create $block sram_clk_$index]
-    $own_net setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $own_net
-    [$buffer findITerm Y] connect $own_net
-    [$buffer findITerm A] connect $net
-    lassign [iterm_point $iterm] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set driver $buffer
-    incr index
-  }
-  lappend sram_buffers [list $iterm $driver]
+  $input connect [lindex $nearest 0]
+  lappend sram_buffers [list $iterm $gate]
 }
-check_supplies
-detailed_placement
 estimate_parasitics -placement
 
+# A pin may lead by more than the lead, up to the window above it: a larger
+# lead only moves setup from the paths into the macro, which have hundreds
+# of picoseconds, to the paths out of it. A late pin costs hold on the
+# macro's inputs, so it weighs more.
+proc lead_miss {arrival target} {
+  if {$arrival > $target} {
+    return [expr {$arrival - $target}]
+  }
+  expr {max(0.0, $target - $::sram_lead_window - $arrival)}
+}
+
+proc lead_cost {arrival target} {
+  expr {[lead_miss $arrival $target] * ($arrival > $target ? $::sram_late_weight : 1.0)}
+}
+
 # Moves interact through the loads they shift, so only SRAMs off by more than
-# the tolerance move, and the best pass is kept.
-set sram_outputs [lmap entry $sram_buffers {[[lindex $entry 1] findITerm Y] getNet}]
+# the tolerance move, and the best pass is kept. A net's distance is taken
+# to its nearest pin other than an SRAM gate, since those move themselves
+# and a gate hung far from the net's own pins would make the net look near.
+set gate_inputs [lmap entry $sram_gates {[lindex $entry 1] findITerm CLK}]
 set best_worst {}
 for {set pass 1} {$pass <= $sram_hang_passes} {incr pass} {
   set target [expr {[mean_register_arrival $slow_scene] - $sram_clock_lead}]
   set measured {}
   set worst 0.0
   foreach entry $sram_buffers {
-    lassign $entry iterm buffer
-    set input [$buffer findITerm A]
+    lassign $entry iterm gate
+    set input [$gate findITerm CLK]
     set pin_arrival [clock_arrival [get_pins [$iterm getName]] $slow_scene]
     set through [expr {$pin_arrival - [clock_arrival [get_pins [$input getName]] $slow_scene]}]
     lappend measured [list $iterm $input $pin_arrival $through]
-    set worst [expr {max($worst, abs($pin_arrival - $target))}]
+    set worst [expr {max($worst, [lead_miss $pin_arrival $target])}]
   }
   puts [format "SRAM clocks, pass %d: target %.1f ps, worst miss %.1f ps" $pass $target $worst]
   if {$best_worst eq {} || $worst < $best_worst} {
@@ -264,22 +328,19 @@ for {set pass 1} {$pass <= $sram_hang_passes} {incr pass} {
   set tree [tree_nets $tap_net]
   foreach entry $measured {
     lassign $entry iterm input pin_arrival through
-    if {abs($pin_arrival - $target) <= $sram_lead_tolerance} {
+    if {[lead_miss $pin_arrival $target] <= $sram_lead_tolerance} {
       continue
     }
-    lassign [iterm_point $input] buffer_x buffer_y
+    lassign [iterm_point $input] gate_x gate_y
     set best {}
     foreach net $tree {
-      if {[lsearch -exact $sram_outputs $net] >= 0} {
-        continue
-      }
       set nearest {}
       foreach pin [$net getITerms] {
-        if {$pin eq $input} {
+        if {[lsearch -exact $gate_inputs $pin] >= 0} {
           continue
         }
         lassign [iterm_point $pin] x y
-        set distance [microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+        set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
         if {$distance <= $sram_hang_reach && ($nearest eq {} || $distance < [lindex $nearest 1])} {
           set nearest [list $pin $distance]
         }
@@ -293,7 +354,7 @@ for {set pass 1} {$pass <= $sram_hang_passes} {incr pass} {
         continue
       }
       set predicted [expr {$arrival + $sram_wire_delay * $distance * $distance + $through}]
-      set cost [expr {abs($predicted - $target) + $sram_wire_cost * $distance}]
+      set cost [expr {[lead_cost $predicted $target] + $sram_wire_cost * $distance}]
       if {$best eq {} || $cost < [lindex $best 0]} {
         set best [list $cost $net]
       }
@@ -309,19 +370,18 @@ for {set pass 1} {$pass <= $sram_hang_passes} {incr pass} {
 }
 
 foreach entry $sram_buffers net $best_nets {
-  set input [[lindex $entry 1] findITerm A]
+  set input [[lindex $entry 1] findITerm CLK]
   if {$net ne [$input getNet]} {
     $input disconnect
     $input connect $net
   }
 }
 set hang_report {}
-foreach entry $sram_buffers {
-  lassign $entry iterm buffer
-  lappend hang_report [format "%-52s %-20s %-28s" [[$iterm getInst] getName] [$buffer getName] [[[$buffer findITerm A] getNet] getName]]
-}
-foreach entry $sram_buffers {
-  set_dont_touch [[lindex $entry 1] getName]
+foreach entry $sram_gates {
+  lassign $entry iterm gate buffer
+  lappend hang_report [format "%-52s %-20s %-28s" [[$iterm getInst] getName] [$buffer getName] [[[$gate findITerm CLK] getNet] getName]]
+  set_dont_touch [$gate getName]
+  set_dont_touch [$buffer getName]
 }
 
 # Legal placement
@@ -336,7 +396,7 @@ puts $out "Trunk: [llength $trunk_insts] buffers ($trunk_cell), [format %.1f $tr
 close $out
 trunk_report func $clock_file
 set out [open $clock_file a]
-puts $out "SRAM clock buffers and their input nets (target lead [format %.0f $sram_clock_lead] ps at $slow_scene)"
+puts $out "SRAM clock buffers and the tree nets of their gates' inputs (target lead [format %.0f $sram_clock_lead] ps at $slow_scene)"
 puts $out [join $hang_report \n]
 puts $out ""
 close $out

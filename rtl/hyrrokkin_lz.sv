@@ -132,6 +132,7 @@ module hyrrokkin_lz
   lz_history u_history (
     .clk          (clk),
     .rst          (rst),
+    .test_enable  (test_enable),
     .wr_en        (hist_wr_en),
     .wr_row       (hist_wr_row),
     .wr_data      (hist_wr_data),
@@ -165,6 +166,7 @@ module hyrrokkin_lz
   lz_hash_head u_hash_head (
     .clk         (clk),
     .rst         (rst),
+    .test_enable (test_enable),
     .clear       (head_clear),
     .key_bytes   (hist_cur_bytes),
     .lookup      (head_lookup),
@@ -192,6 +194,7 @@ module hyrrokkin_lz
   lz_tree_walker u_tree_walker (
     .clk               (clk),
     .rst               (rst),
+    .test_enable       (test_enable),
     .page_ready        (page_ready),
     .page_length       (page_length),
     .page_done         (page_done),
@@ -246,6 +249,7 @@ module hyrrokkin_lz
   lz_match_collect u_match_collect (
     .clk           (clk),
     .rst           (rst),
+    .test_enable   (test_enable),
     .rep_valid     (rep_valid),
     .rep_len       (rep_len),
     .rep_dist      (rep_dist),

@@ -5,6 +5,7 @@
 module lz_hash_head (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
   input  logic        clear,
   input  logic [39:0] key_bytes,
   input  logic        lookup,
@@ -87,12 +88,14 @@ module lz_hash_head (
     .WORDS (256),
     .BITS  (64)
   ) u_head (
-    .clk   (clk),
-    .ce    (head_ce),
-    .we    (head_we),
-    .addr  (head_addr),
-    .wdata (head_wdata),
-    .rdata (head_rdata)
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .ce          (head_ce),
+    .we          (head_we),
+    .addr        (head_addr),
+    .wdata       (head_wdata),
+    .rdata       (head_rdata)
   );
 
   // Lookup pipeline

@@ -6,6 +6,7 @@
 module lz_history (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // Row write from the page input
   input  logic         wr_en,
@@ -137,12 +138,14 @@ module lz_history (
       .WORDS (64),
       .BITS  (256)
     ) u_bank (
-      .clk   (clk),
-      .ce    (bank_ce[b]),
-      .we    (bank_we[b]),
-      .addr  (bank_addr[b]),
-      .wdata (wr_data),
-      .rdata (bank_rdata[b])
+      .clk         (clk),
+      .rst         (rst),
+      .test_enable (test_enable),
+      .ce          (bank_ce[b]),
+      .we          (bank_we[b]),
+      .addr        (bank_addr[b]),
+      .wdata       (wr_data),
+      .rdata       (bank_rdata[b])
     );
   end
 

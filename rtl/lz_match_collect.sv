@@ -5,6 +5,7 @@
 module lz_match_collect (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // Walker results
   input  logic         rep_valid,
@@ -236,24 +237,28 @@ module lz_match_collect (
     .WORDS (256),
     .BITS  (128)
   ) u_list0 (
-    .clk   (clk),
-    .ce    (list_ce[0]),
-    .we    (wr_ce[0]),
-    .addr  (list_addr[0]),
-    .wdata (wr_data),
-    .rdata (list_rdata[0])
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .ce          (list_ce[0]),
+    .we          (wr_ce[0]),
+    .addr        (list_addr[0]),
+    .wdata       (wr_data),
+    .rdata       (list_rdata[0])
   );
 
   lz_sram_sp #(
     .WORDS (256),
     .BITS  (128)
   ) u_list1 (
-    .clk   (clk),
-    .ce    (list_ce[1]),
-    .we    (wr_ce[1]),
-    .addr  (list_addr[1]),
-    .wdata (wr_data),
-    .rdata (list_rdata[1])
+    .clk         (clk),
+    .rst         (rst),
+    .test_enable (test_enable),
+    .ce          (list_ce[1]),
+    .we          (wr_ce[1]),
+    .addr        (list_addr[1]),
+    .wdata       (wr_data),
+    .rdata       (list_rdata[1])
   );
 
   always_ff @(posedge clk) begin

@@ -523,24 +523,28 @@ module lz_price_engine
     .WORDS(256),
     .BITS (32)
   ) u_choice0 (
-    .clk  (clk),
-    .ce   (write_choice0 | read_choice0),
-    .we   (write_choice0),
-    .addr (write_choice0 ? choice_addr : choice_rd_addr),
-    .wdata(choice_data),
-    .rdata(choice_rdata0)
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .ce         (write_choice0 | read_choice0),
+    .we         (write_choice0),
+    .addr       (write_choice0 ? choice_addr : choice_rd_addr),
+    .wdata      (choice_data),
+    .rdata      (choice_rdata0)
   );
 
   lz_sram_sp #(
     .WORDS(256),
     .BITS (32)
   ) u_choice1 (
-    .clk  (clk),
-    .ce   (write_choice1 | read_choice1),
-    .we   (write_choice1),
-    .addr (write_choice1 ? choice_addr : choice_rd_addr),
-    .wdata(choice_data),
-    .rdata(choice_rdata1)
+    .clk        (clk),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .ce         (write_choice1 | read_choice1),
+    .we         (write_choice1),
+    .addr       (write_choice1 ? choice_addr : choice_rd_addr),
+    .wdata      (choice_data),
+    .rdata      (choice_rdata1)
   );
 
   assign choice_rd_data = read_buffer ? choice_rdata1 : choice_rdata0;

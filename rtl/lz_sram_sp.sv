@@ -1,9 +1,12 @@
-// Single-port SRAM wrapper: picks the macro of the requested shape
+// Single-port SRAM wrapper: picks the macro of the requested shape and gates
+// its clock
 module lz_sram_sp #(
   parameter int WORDS = 256,
   parameter int BITS = 32
 ) (
   input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     test_enable,
   input  logic                     ce,
   input  logic                     we,
   input  logic [$clog2(WORDS)-1:0] addr,
@@ -11,11 +14,25 @@ module lz_sram_sp #(
   output logic [BITS-1:0]          rdata
 );
 
-  // Read data is valid in the cycle after a read (ce=1, we=0) and only then.
+  // Clock gate
+  // The macro gets an edge only where ce is high, so its read data holds
+  // between accesses. Nothing may rely on that: read data is valid only in
+  // the cycle after a read (ce=1, we=0).
+  logic gated_clk;
+
+  lz_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .rst        (rst),
+    .test_enable(test_enable),
+    .gated_clk  (gated_clk)
+  );
+
+  // Macro
   generate
     if (WORDS == 64 && BITS == 256) begin : g_64x256
       fakeram7_64x256 u_macro (
-        .clk     (clk),
+        .clk     (gated_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),
@@ -24,7 +41,7 @@ module lz_sram_sp #(
       );
     end else if (WORDS == 2048 && BITS == 39) begin : g_2048x39
       fakeram7_2048x39 u_macro (
-        .clk     (clk),
+        .clk     (gated_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),
@@ -33,7 +50,7 @@ module lz_sram_sp #(
       );
     end else if (WORDS == 256 && BITS == 64) begin : g_256x64
       fakeram_256x64 u_macro (
-        .clk     (clk),
+        .clk     (gated_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),
@@ -42,7 +59,7 @@ module lz_sram_sp #(
       );
     end else if (WORDS == 256 && BITS == 128) begin : g_256x128
       fakeram_256x128 u_macro (
-        .clk     (clk),
+        .clk     (gated_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),
@@ -51,7 +68,7 @@ module lz_sram_sp #(
       );
     end else if (WORDS == 256 && BITS == 32) begin : g_256x32
       fakeram7_256x32 u_macro (
-        .clk     (clk),
+        .clk     (gated_clk),
         .ce_in   (ce),
         .we_in   (we),
         .addr_in (addr),
@@ -60,5 +77,14 @@ module lz_sram_sp #(
       );
     end
   endgenerate
+
+  // Both checks sample at the falling edge, where the gated clock is still
+  // high if the rising edge passed, to stay clear of the race at the rising
+  // edge in zero-delay simulation. $past(ce) is then the enable that the
+  // gate latched for that edge.
+  a_gate_open: assert property (@(negedge clk) disable iff (rst)
+    $past(ce) |-> gated_clk);
+  a_gate_closed: assert property (@(negedge clk) disable iff (rst)
+    !$past(ce | rst | test_enable) |-> !gated_clk);
 
 endmodule

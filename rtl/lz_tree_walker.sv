@@ -6,6 +6,7 @@
 module lz_tree_walker (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   // Loaded page
   input  logic         page_ready,
@@ -468,12 +469,14 @@ module lz_tree_walker (
       .WORDS (2048),
       .BITS  (39)
     ) u_node (
-      .clk   (clk),
-      .ce    (node_ce[b]),
-      .we    (node_we),
-      .addr  (node_addr),
-      .wdata (node_wdata),
-      .rdata (node_rdata[b])
+      .clk         (clk),
+      .rst         (rst),
+      .test_enable (test_enable),
+      .ce          (node_ce[b]),
+      .we          (node_we),
+      .addr        (node_addr),
+      .wdata       (node_wdata),
+      .rdata       (node_rdata[b])
     );
   end
 

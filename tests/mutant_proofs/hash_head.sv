@@ -22,6 +22,7 @@ module proof_hash_head (
   lz_hash_head u_golden (
     .clk        (clk),
     .rst        (unit_rst),
+    .test_enable(1'b0),
     .clear      (clear),
     .key_bytes  (key_bytes),
     .lookup     (lookup),
@@ -36,6 +37,7 @@ module proof_hash_head (
   lz_hash_head_mutant u_mutant (
     .clk        (clk),
     .rst        (unit_rst),
+    .test_enable(1'b0),
     .clear      (clear),
     .key_bytes  (key_bytes),
     .lookup     (lookup),

@@ -39,6 +39,7 @@ module proof_match_collect (
   lz_tree_walker u_walker (
     .clk                (clk),
     .rst                (unit_rst),
+    .test_enable        (1'b0),
     .page_ready         (page_ready),
     .page_length        (page_length),
     .page_done          (),
@@ -87,6 +88,7 @@ module proof_match_collect (
   lz_match_collect u_golden (
     .clk          (clk),
     .rst          (unit_rst),
+    .test_enable  (1'b0),
     .rep_valid    (rep_valid),
     .rep_len      (rep_len),
     .rep_dist     (rep_dist),
@@ -114,6 +116,7 @@ module proof_match_collect (
   lz_match_collect_mutant u_mutant (
     .clk          (clk),
     .rst          (unit_rst),
+    .test_enable  (1'b0),
     .rep_valid    (rep_valid),
     .rep_len      (rep_len),
     .rep_dist     (rep_dist),

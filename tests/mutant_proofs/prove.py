@@ -24,7 +24,7 @@ PROOFS = {
                    "      end\n    end\n    word_new[29] = 1'b0;\n  end\n\n  // Head table request")],
         "top": "proof_hash_head",
         "harness": "hash_head.sv",
-        "sources": ["rtl/lz_sram_sp.sv", "rtl/lz_hash_head.sv"],
+        "sources": ["rtl/lz_clock_gate.sv", "rtl/lz_sram_sp.sv", "rtl/lz_hash_head.sv"],
         "models": ["fakeram_256x64"],
         "expect": "equal",
     },
@@ -35,7 +35,7 @@ PROOFS = {
                    "      end\n    end\n    word_new[28] = 1'b0;\n  end\n\n  // Head table request")],
         "top": "proof_hash_head",
         "harness": "hash_head.sv",
-        "sources": ["rtl/lz_sram_sp.sv", "rtl/lz_hash_head.sv"],
+        "sources": ["rtl/lz_clock_gate.sv", "rtl/lz_sram_sp.sv", "rtl/lz_hash_head.sv"],
         "models": ["fakeram_256x64"],
         "expect": "differ",
     },
@@ -115,7 +115,7 @@ PROOFS = {
                    "assign col_ready = ~full_after[fill_sel_next];")],
         "top": "proof_match_collect",
         "harness": "match_collect.sv",
-        "sources": ["rtl/lz_sram_sp.sv", "rtl/lz_tree_walker.sv", "rtl/lz_match_collect.sv"],
+        "sources": ["rtl/lz_clock_gate.sv", "rtl/lz_sram_sp.sv", "rtl/lz_tree_walker.sv", "rtl/lz_match_collect.sv"],
         "models": [],
         "expect": "equal",
     },
@@ -126,7 +126,7 @@ PROOFS = {
                    "assign col_ready = fill_open_next | ~full_after[fill_sel];")],
         "top": "proof_match_collect",
         "harness": "match_collect.sv",
-        "sources": ["rtl/lz_sram_sp.sv", "rtl/lz_tree_walker.sv", "rtl/lz_match_collect.sv"],
+        "sources": ["rtl/lz_clock_gate.sv", "rtl/lz_sram_sp.sv", "rtl/lz_tree_walker.sv", "rtl/lz_match_collect.sv"],
         "models": [],
         "expect": "differ",
     },
@@ -151,6 +151,9 @@ def mutate(proof, folder):
 def yosys_script(proof, folder, mutant):
     boxes = [m for m in MACROS if m not in proof["models"]]
     lines = [f"read_verilog -sv -lib {ROOT / 'macros' / (m + '.v')}" for m in boxes]
+    # The kit's clock gate is a box too. The miter's flops all take one
+    # clock, so a macro behind a wrapper's gate is clocked in every cycle.
+    lines.append(f"read_verilog -sv -lib {ROOT / 'tb' / 'cells' / 'ICGx1_ASAP7_75t_L.sv'}")
     lines += [f"read_verilog -sv {ROOT / 'macros' / (m + '.v')}" for m in proof["models"]]
     sources = [str(ROOT / s) for s in proof["sources"]] + [str(mutant), str(HERE / proof["harness"])]
     if "rtl/lz_pkg.sv" not in proof["sources"]:

@@ -155,5 +155,7 @@ module lz_hash_head (
     !(lookup && insert));
   a_insert_idle: assert property (@(posedge clk) disable iff (rst)
     !insert || !(l1_valid || l2_valid || clear));
+  a_head_capture: assert property (@(posedge clk) disable iff (rst)
+    !l2_valid || $past(head_ce && !head_we));
 
 endmodule

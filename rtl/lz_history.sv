@@ -242,4 +242,11 @@ module lz_history (
   a_load_or_shift: assert property (@(posedge clk) disable iff (rst)
     !(f3_valid && f3_dest[1] && shift));
 
+  // Bank read data is valid only in the cycle after the read, so every bank
+  // that a capture selects must have been read in the cycle before.
+  a_history_capture: assert property (@(posedge clk) disable iff (rst)
+    !f2_valid || ((f2_sel_lo | f2_sel_hi) & ~$past(bank_ce & ~bank_we)) == 4'd0);
+  a_history_ahead_capture: assert property (@(posedge clk) disable iff (rst)
+    !a2_valid || (a2_sel & ~$past(bank_ce & ~bank_we)) == 4'd0);
+
 endmodule

@@ -549,4 +549,11 @@ module lz_price_engine
 
   assign choice_rd_data = read_buffer ? choice_rdata1 : choice_rdata0;
 
+  // The list word is captured in the cycle after its read. The trace reads
+  // the choice buffer that the engine is not writing.
+  a_engine_capture: assert property (@(posedge clk) disable iff (rst)
+    !tag[T_WORD] || $past(ml_rd_en));
+  a_choice_port: assert property (@(posedge clk) disable iff (rst)
+    !(choice_rd_en && choice_we && (read_buffer == write_buffer)));
+
 endmodule

@@ -240,4 +240,8 @@ module lz_trace
 
   assign price_busy = engine_busy | (state != IDLE) | pending | m_tok_valid;
 
+  // Choice read data is valid only in the cycle after the read
+  a_trace_capture: assert property (@(posedge clk) disable iff (rst)
+    (state != CAPTURE) || $past(choice_rd_en));
+
 endmodule

@@ -156,6 +156,7 @@ module lz_tree_walker (
   logic [10:0]  node_addr;
   logic [38:0]  node_wdata;
   logic [38:0]  node_rdata [4];
+  logic         node_capture;
   logic [38:0]  node_word;
   logic         fwd_hit;
   logic [13:0]  fwd_left;
@@ -499,6 +500,8 @@ module lz_tree_walker (
     end
   end
 
+  // A step's node word is read in cycle 0 and captured in cycle 1
+  assign node_capture = (state == ST_STEP) & (phase == 3'd1) & ~second;
   assign node_word = node_rdata[cand[1:0]];
 
   // Position and descent state
@@ -665,7 +668,7 @@ module lz_tree_walker (
       rem <= lim - offset;
     end
 
-    if ((state == ST_STEP) & (phase == 3'd1) & ~second) begin
+    if (node_capture) begin
       if (fwd_hit) begin
         cand_left <= fwd_left;
         cand_right <= fwd_right;
@@ -842,8 +845,8 @@ module lz_tree_walker (
     !(node_read && drain));
   a_node_one_bank: assert property (@(posedge clk) disable iff (rst)
     (node_ce & (node_ce - 4'd1)) == 4'd0);
-  a_node_read_issued: assert property (@(posedge clk) disable iff (rst)
-    !((state == ST_STEP) && (phase == 3'd1) && !second) || $past(node_ce[cand[1:0]] && !node_we));
+  a_walker_capture: assert property (@(posedge clk) disable iff (rst)
+    !node_capture || $past(node_ce[cand[1:0]] && !node_we));
   a_shift_fresh: assert property (@(posedge clk) disable iff (rst)
     !hist_shift || ahead_fresh);
   a_collector_room: assert property (@(posedge clk) disable iff (rst)

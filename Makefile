@@ -140,6 +140,7 @@ include flow/drc.mk
 include flow/handoff.mk
 include flow/checks.mk
 include flow/mutant_proofs.mk
+include flow/gate_checks.mk
 
 versions:
 	@$(TOOL_VERSIONS)

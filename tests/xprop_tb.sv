@@ -1,4 +1,5 @@
-// Control outputs are known after a minimum-length reset from an all-X start
+// Control outputs and gated clocks are known after a minimum-length reset
+// from an all-X start
 `timescale 1ns / 1ps
 
 module xprop_tb;
@@ -108,17 +109,60 @@ module xprop_tb;
     end
   end
 
+  // Gated clocks
+  // A gate whose latch holds X passes X while the clock is high, so the
+  // gated clocks are sampled a quarter period after each rising edge.
+  localparam int SRAM_GATES = 13;
+  localparam int UNIT_GATES = 3;
+  localparam int TABLE_GATES = 343;
+  int gates_checked = 0;
+
+  logic [SRAM_GATES-1:0]  sram_clocks;
+  logic [UNIT_GATES-1:0]  unit_clocks;
+  logic [TABLE_GATES-1:0] table_clocks;
+
+  assign sram_clocks = {dut.u_history.g_bank[0].u_bank.gated_clk, dut.u_history.g_bank[1].u_bank.gated_clk,
+                        dut.u_history.g_bank[2].u_bank.gated_clk, dut.u_history.g_bank[3].u_bank.gated_clk,
+                        dut.u_hash_head.u_head.gated_clk,
+                        dut.u_tree_walker.g_node[0].u_node.gated_clk, dut.u_tree_walker.g_node[1].u_node.gated_clk,
+                        dut.u_tree_walker.g_node[2].u_node.gated_clk, dut.u_tree_walker.g_node[3].u_node.gated_clk,
+                        dut.u_match_collect.u_list0.gated_clk, dut.u_match_collect.u_list1.gated_clk,
+                        dut.u_price_engine.u_choice0.gated_clk, dut.u_price_engine.u_choice1.gated_clk};
+  assign unit_clocks = {dut.u_price_engine.engine_clk, dut.u_price_engine.window_clk, dut.u_trace.trace_clk};
+
+  for (genvar i = 0; i < TABLE_GATES; i++) begin : g_table
+    assign table_clocks[i] = dut.u_price_tables.g_entry[i].entry_clk;
+  end
+
+  initial begin
+    wait (rst_n === 1'b1);
+    wait (dut.u_core_rst_sync.rst === 1'b0);
+    @(posedge clk);
+    for (int cycle = 0; cycle < CORE_CYCLES; cycle++) begin
+      @(posedge clk);
+      #(CORE_PERIOD / 4.0);
+      if ($isunknown({sram_clocks, unit_clocks, table_clocks})) begin
+        unknowns++;
+        if (unknowns <= 20) begin
+          $error("core cycle %0d at %0t: gated clocks unknown, SRAM %b, units %b, any table entry %b",
+                 cycle, $realtime, sram_clocks, unit_clocks, $isunknown(table_clocks));
+        end
+      end
+      gates_checked++;
+    end
+  end
+
   // End of run
   // A synchronizer that never releases leaves its domain unchecked, which
   // fails the run as well.
   initial begin
     #(RESET_LENGTH + 20.0 + CORE_CYCLES * CORE_PERIOD + APB_CYCLES * APB_PERIOD);
-    $display("core cycles checked %0d of %0d, APB cycles checked %0d of %0d, unknown samples %0d",
-             core_checked, CORE_CYCLES, apb_checked, APB_CYCLES, unknowns);
-    if (unknowns > 0 || core_checked != CORE_CYCLES || apb_checked != APB_CYCLES) begin
+    $display("core cycles checked %0d of %0d, gated clocks %0d of %0d, APB cycles checked %0d of %0d, unknown samples %0d",
+             core_checked, CORE_CYCLES, gates_checked, CORE_CYCLES, apb_checked, APB_CYCLES, unknowns);
+    if (unknowns > 0 || core_checked != CORE_CYCLES || gates_checked != CORE_CYCLES || apb_checked != APB_CYCLES) begin
       $error("FAIL xprop_sim: %0d unknown samples", unknowns);
     end else begin
-      $display("PASS xprop_sim: control outputs known from the first edge after reset");
+      $display("PASS xprop_sim: control outputs and gated clocks known from the first edge after reset");
     end
     $finish;
   end

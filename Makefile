@@ -153,12 +153,13 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 # Continuous integration
 # The bench, coverage and mutants, the mutant proofs and the bridge proof
-# with its control, the clock_ratio run at 1 GHz with its control, and the
-# flow through placement with the placement's own checks, equivalence of the
+# with its control, the clock_ratio run at 1 GHz with its control, the
+# controls of the SRAM gate and capture assertions, and the flow through
+# placement with the placement's own checks, equivalence of the
 # placed netlist and the early sign-off run on the placed DEF. The parts run
 # side by side.
 CI_JOBS ?= 4
-CI_PARTS := ci_function mutant_proofs bridge_proof clock_ratio_1ghz ci_layout
+CI_PARTS := ci_function mutant_proofs bridge_proof clock_ratio_1ghz gate_controls ci_layout
 
 .PHONY: $(CI_PARTS)
 

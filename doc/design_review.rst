@@ -19,7 +19,9 @@ unit's pipeline. Rows M1 to M9 come from release 2.1: M1 to M3 were met
 while the metal-only change was brought up, and M4 to M9 from the review of
 the spare-cell plan and the register change, in which the plan's gates were
 also evaluated against the patched RTL for all 2\ :sup:`19` values of their
-inputs without a mismatch.
+inputs without a mismatch. Rows P1 to P5 come from the review of
+the power change of release 2.2 (section Power of the specification),
+which worked the plan's cases against the released RTL and Liberty views.
 
 .. list-table::
    :header-rows: 1
@@ -432,3 +434,57 @@ inputs without a mismatch.
      - low
      - The interface gives both revisions.
      - locked bench on the base, run r20
+   * - P1
+     - The wrapper's gate (ICGx1) drives a 25 fF macro clock pin with about
+       291 ps of slew at SS and 187 ps at TT, above the macro's 227 ps. Its
+       141 ps at SS also removes the SRAM clock lead, so the 72 history and
+       head-table data pins with under 10 ps of hold lose their margin, and
+       a macro on a leaf net reaches about 406 ps of insertion. The tree
+       step that hung SRAM clock buffers looked for pins A and Y, which a
+       gate lacks, and a buffer hung below the gate would feed the macro
+       from an ungated net without an error.
+     - high
+     - A clock buffer behind each gate drives the macro pin. The tree hangs
+       the gate's clock input so that the pin keeps its lead, and moves
+       only the gate's input. The clock report gives each macro's lead,
+       insertion and clock-pin slew at every corner, and fails where a
+       macro clock pin has no gate on its path.
+     - ``make clock_report`` after the tree and on the final layout (it
+       failed on release 2.1's layout: 13 macro clock pins without a gate);
+       sign-off ``slack``, ``electrical`` and ``clocks``
+   * - P2
+     - The plan's estimate of 35 mW did not follow from its own terms. The
+       fixed part is about 26.5 mW (cells 11.9, estimates 12.6, leakage
+       1.7), and the RTL's mean ce duty is about 0.09, which gives about
+       30 mW.
+     - low
+     - The estimate is 30 to 37 mW. The goal of 40.0 mW stands.
+     - ``make power_breakdown`` before (run r24) and after the change
+   * - P3
+     - The macro models drive X on an edge with ``ce`` low, which is how
+       the rule that read data is valid only in the cycle after a read was
+       checked. Behind a gate there is no such edge, so a capture moved one
+       cycle late (for example the list word in the price engine) would
+       pass every test.
+     - medium
+     - The rule stays, checked by an assertion at each unit's capture of
+       read data.
+     - the capture assertions, each seen to fail on a capture moved one
+       cycle late (``make gate_controls``); mutants
+   * - P4
+     - ID keeps 0x4C5A_0002 on a new base while the interface said that
+       the revision counts metal revisions, so a later metal fix on 2.1
+       and one on 2.2 would read the same value.
+     - low
+     - The interface defines the revision as that of the register set.
+       The integration notes say that 2.1 and 2.2 read the same ID and how
+       the two tiles are told apart.
+     - interface and integration notes; the locked bench's ID read
+   * - P5
+     - The ECO configuration includes the locked limits, so release 2.1's
+       ECO layout at 61.5 mW would fail the new power goal, and its
+       patches no longer apply once folded into ``rtl/``.
+     - low
+     - The ECO form leaves main with release 2.2. Release 2.1 keeps it at
+       its commit.
+     - ``make signoff`` and CI at the release commit

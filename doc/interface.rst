@@ -156,11 +156,13 @@ is also 1 while the input discards the rest of an oversized page, which the
 walker may already be searching. While the core is in reset, a read ends with
 ``apb_pslverr`` (below), so no read sees the two ports in reset.
 
-The ID revision counts the metal revisions of the tile. The base layers of
-release 2.1 are drawn for revision 1 (0x4C5A_0001, as in releases 1.0 to
-2.0), and the metal-only change of release 2.1, which adds STATUS bits 1 and
-2, reads 0x4C5A_0002. The table above gives the block as shipped. At
-revision 1, STATUS bits 1 and 2 read 0, so an idle block reads 0.
+The ID revision is that of the register set. Revision 1 (0x4C5A_0001) is
+the set of releases 1.0 to 2.0, where STATUS bits 1 and 2 read 0, so an
+idle block reads 0. Revision 2 (0x4C5A_0002) adds STATUS bits 1 and 2. The
+shipped tile of release 2.1 (revision 1's base layers with a metal-only
+change) and the new base of release 2.2 both read revision 2, since software
+sees the same registers on both. The integration notes say how the two tiles
+are told apart.
 
 PRICE[i] for i = 0 to 255 is LIT[i], for i = 256 to 316 is LEN[i - 256] and
 for i = 317 to 342 is SLOT[i - 317], so the table ends at 0x958. The reset

@@ -24,15 +24,17 @@ This document fixes every rule that the reference model and the testbench
 need. The ports, the registers and what happens when requests collide are
 specified in the interface specification.
 
-The RTL in ``rtl/`` is frozen as released in 2.0. It is the design of
-release 1.0 (freeze at caa0352, which set eight price lanes) with the
-register port's change for any ratio of the two clocks (review rows B1 to
-B8), which releases 1.1 and 1.2 delivered as a functional ECO on the 1.0
-layout and which 2.0 takes into the sources. The first freeze, at 2f0f460,
-had two lanes, because the first synthesis counted the placed taps and end
-caps into the design's size. The 1 GHz grade needed no RTL change (run r16
-in ``runs/``). A later change needs a reason from a sign-off report, a
-review or a failing test, and is recorded in ``runs/``.
+The RTL in ``rtl/`` is that of release 2.2. It is the design of release
+1.0 (freeze at caa0352, which set eight price lanes) with the register
+port's change for any ratio of the two clocks (review rows B1 to B8), which
+releases 1.1 and 1.2 delivered as a functional ECO on the 1.0 layout and
+which 2.0 took into the sources. The 1 GHz grade of 2.0 needed no RTL change
+(run r16 in ``runs/``). Release 2.2 adds the status bits that release 2.1
+delivered as a metal-only change, and a clock gate in every SRAM wrapper
+(section Power, review rows P1 to P5). The first freeze, at 2f0f460, had
+two lanes, because the first synthesis counted the placed taps and end caps
+into the design's size. A later change needs a reason from a sign-off
+report, a review or a failing test, and is recorded in ``runs/``.
 
 
 Data flow and units
@@ -629,9 +631,11 @@ costs under 1% of the instances. ``apb_clk`` has its own tree of about 40 ps
 from the south edge.
 
 The SRAM clock pins hang on the register tree about 40 ps above its leaves.
-The tree builder gives each SRAM a leaf buffer of its own, and the flow then
-moves that buffer's input up the tree until it leads the mean register
-arrival by about 40 ps. Hanging the 25 fF SRAM clock pins directly on inner
+Each macro's clock passes its wrapper's gate and a clock buffer beside the
+pin (section Power), and the flow moves the gate's clock input up the tree
+until the pin leads the mean register arrival by about 40 ps. Our clock
+report gives each macro's insertion, lead and clock-pin slew at every
+corner, and fails where a macro clock pin has no gate on its path. Hanging the 25 fF SRAM clock pins directly on inner
 tree nets instead gave 414 ps of insertion and 122 ps of skew.
 A macro needs 55 ps of hold after its clock (50 ps plus the 10% derate). With
 its clock 40 ps early, the register that drives a macro input adds its own
@@ -644,8 +648,9 @@ Clock gates and crossings
 -------------------------
 
 Every clock gate is an ``lz_clock_gate`` (an ICG cell). The price engine, the
-trace and each of the 343 table entries have one, and the price tables load an
-entry through its gate instead of a hold multiplexer per bit. The test enable
+trace, each of the 343 table entries and, from release 2.2, each of the 13
+SRAM wrappers have one, and the price tables load an entry through its gate
+instead of a hold multiplexer per bit. The test enable
 of every gate is ``scan_en | scan_mode``. Every gate's enable is also forced
 on while its domain is in reset, so flops with a synchronous reset behind a
 stalled gate still see edges and reset. Without it, a trace gated off with
@@ -778,6 +783,96 @@ floorplan places every port from it. For the netlist at 1.0 ns the pin
 placer would have moved 405 of them (run r13).
 
 
+Power
+=====
+
+Power is judged on the sustained workload (``+test=workload``) in ``func``
+at the typical corner, with each macro at its Liberty power plus the
+specification's estimate, and must stay at or below 40.0 mW. The activity
+comes from the bench run on the final netlist, so it has no glitches.
+
+Release 2.1 drew 61.48 mW (run r24, ``make power_breakdown`` on release
+2.1's sign-off run):
+
+=================== ======== ==================================================
+Kind                mW       Note
+=================== ======== ==================================================
+SRAM clock pins     34.97    1.345 pJ per clock edge in every cycle, 13 macros
+SRAM estimates      12.60    1.2 mW per 2048x39 or 64x256 macro, 0.6 mW per
+                             smaller one
+SRAM leakage        1.68
+SRAM data pins      0.33     internal and switching power of the other pins
+registers           5.04     11,836 flops, most of it at their clock pins
+clock tree          4.74     trunk and tree buffers
+synthesized logic   1.21
+repair buffers      0.62
+clock gates         0.27     346 gates
+port buffers        0.02
+=================== ======== ==================================================
+
+The macro views charge their clock energy on every edge whether or not
+``ce_in`` is high, and every macro clock ran free, so 57% of the block's
+power went to clock pins of macros that were idle in most cycles. The ce
+duty on the workload, measured from the same bench activity, is low
+everywhere:
+
+================= ======= =========================================
+Memory            ce duty Use per cycle on the workload
+================= ======= =========================================
+history banks     0.112   one row per beat, two banks per tree step
+                  to
+                  0.117
+head table        0.115   a read and a write per searched position
+tree nodes        0.086   one read per step and up to three writes
+                  to      per position
+                  0.090
+match lists       0.057   a write per position, a read when priced
+choices           0.042   a write when priced, a read when traced
+================= ======= =========================================
+
+The mean duty is 0.087, so a clock that reaches a macro only in its ce
+cycles saves 34.97 x (1 - 0.087), about 31.9 mW. The gate and its clock
+buffer cost a few microwatts each, since the gate's own clock pin sees
+every edge but its output only the enabled ones. The remaining estimate is
+about 29.6 mW (12.6 mW estimates, 1.7 mW leakage, about 3 mW of macro clock,
+12 mW of cells), within the 30 to 37 mW that the plan expected.
+
+The standard cells take about 11.9 mW, of which 9.8 mW is registers and the
+clock tree. A register clock gate pays only where a unit's registers hold
+their value in most cycles and the gate removes whole leaf buffers. The
+units with most register power are the history (1.78 mW) and the walker
+(1.02 mW), whose registers load in most cycles of a step. The whole of
+either is below the 10 mW that separates the estimate from the goal, and a
+gate there would put an enable on the walker loop's legs, so release 2.2
+adds no register gate. The three existing gates (price engine, price window
+and trace) stay, with enable duties of 0.119, 0.058 and 0.083, and the 343
+table-entry gates are enabled only while the tables load (a duty of 0.0001).
+
+SRAM clock gates
+----------------
+
+``lz_sram_sp`` puts an ``lz_clock_gate`` in front of its macro's clock pin,
+enabled by the wrapper's ``ce``. Every unit computes ``ce`` in a register or
+from registers, and the gate latches it while the clock is low, so the
+macro sees a rising edge exactly in the cycles where ``ce_in`` is high. As
+with every gate, the enable is forced on while the core is in reset, and
+``scan_en | scan_mode`` enables it in test. A macro that sees no edge holds
+its read data, so the rule that read data is valid only in the cycle after
+a read is no longer seen by the macro models. Each unit's capture of read
+data therefore carries an assertion that its macro was read in the cycle
+before, and each wrapper carries one that the gated clock rose in every
+cycle where ``ce`` was high.
+
+The gate's ICGx1 output cannot drive a 25 fF macro clock pin with a sharp
+edge, so the clock-tree stage adds a clock buffer (BUFx4f) behind each gate
+and places gate and buffer beside the macro's clock pin, outside its halo.
+While the tree is built, the gate's clock input is off the tree. The stage
+then hangs it on the tree net that brings the macro pin about 40 ps ahead
+of the mean register arrival, as it did with the macro's own leaf buffer in
+2.1. The gate and buffer add their delays to the path, so the gate hangs
+higher in the tree than the 2.1 buffer did.
+
+
 Power grid
 ==========
 
@@ -893,39 +988,21 @@ Metal-only changes
 
 A metal-only change keeps every cell of the base in place, fill included,
 and the wires and vias on V5, M6, V6 and M7. Only M1 to M5 and V1 to V4 are
-cut again. The change is a plan of gates (``eco/`` holds it with the RTL and
-bench patches) that the ECO stage maps onto the nearest free spares. A net
-whose pins change is routed again on M2 to M5 in a session of its own, in
-which every other net is held as a special net, and its wires are spliced
-into the base's DEF. A net of the base that has wires on the frozen layers
-keeps them, so a signal is tapped on a copy of its register's output behind
-a buffer or inverter of the base where the register's own net runs on M6.
+cut again, and the change is mapped onto the nearest free spares. Release
+2.1 added STATUS bits 1 and 2 that way, on the base of release 2.0's RTL,
+and its commit keeps the ECO stage, its patches and its sign-off
+configuration. Release 2.2 carries the same register set in its RTL, as a
+new mask set does.
 
-Two limits follow. A net with a shape on V5 to M7 can neither gain nor lose
-a pin, so a register whose output net runs there with no copy below M6 (601
-of 11,836 on the release 2.1 base, among them ``u_trace.state`` and most
-price-table entries) cannot be read by a change, and a register whose D net
-runs there (2,938) cannot be given a new next value. And since every spare
-flop is clocked by ``clk``, a change in the APB half of the register port
-cannot add a register. The reach is a straight-line measure, while a route
-on M1 to M5 has to pass around a tree bank, which is why every channel
-beside one holds its own groups.
-
-Release 2.1's change adds STATUS bits 1 and 2 and sets the ID revision to 2
-(interface, Registers). The new read data enter the D inputs of
-``held_rdata[2:0]``, which load in the core cycle that serves a register
-read, so the bits are sampled in that cycle. ``m_tok_valid`` comes from the
-east edge, 73 um from the bridge, and ``s_axis_tready`` from the page
-input's register beside the walker channel, whose own net runs on M6, so it
-is tapped on a copy behind a hold buffer of the base. Each signal is taken
-by a spare inverter or buffer beside its source and crosses to the bridge on
-spare buffers at most 45 um apart, chosen as the shortest such way: an
-inverter and one buffer for ``m_tok_valid``, and nine buffers for
-``s_axis_tready``, which pass north around history column B. On sign-off's
-parasitics of the ECO (run r21) the ``s_axis_tready`` path keeps 227.6 ps of
-setup slack at the slow corner, the crossing paths from ``held_addr`` 262.0
-ps of their one-period bound, and the new paths at least 57.5 ps of hold at
-the fast corner, so no cell beyond the plan's was needed.
+Two limits were found with that change and still hold. A net with a shape
+on V5 to M7 can neither gain nor lose a pin, so a register whose output net
+runs there with no copy below M6 (601 of 11,836 on the release 2.1 base)
+cannot be read by a change, and a register whose D net runs there (2,938)
+cannot be given a new next value. And since every spare flop is clocked by
+``clk``, a change in the APB half of the register port cannot add a
+register. The reach is a straight-line measure, while a route on M1 to M5
+has to pass around a tree bank, which is why every channel beside one holds
+its own groups.
 
 Size
 ====

@@ -21,7 +21,12 @@ the spare-cell plan and the register change, in which the plan's gates were
 also evaluated against the patched RTL for all 2\ :sup:`19` values of their
 inputs without a mismatch. Rows P1 to P5 come from the review of
 the power change of release 2.2 (section Power of the specification),
-which worked the plan's cases against the released RTL and Liberty views.
+which worked the plan's cases against the released RTL and Liberty views,
+and rows V1 to V3 from an independent review of the specification, the
+plan and the gated RTL, which ran its own bench with faults put into copies
+of the RTL. That review found the enables of all 13 gates high in every
+read and write cycle, and every capture of read data in the cycle after its
+read.
 
 .. list-table::
    :header-rows: 1
@@ -488,3 +493,39 @@ which worked the plan's cases against the released RTL and Liberty views.
      - The ECO form leaves main with release 2.2. Release 2.1 keeps it at
        its commit.
      - ``make signoff`` and CI at the release commit
+   * - V1
+     - Two capture assertions could never fail: the engine's checked its
+       own request register and the trace's its own state sequence, not
+       the macro behind the read mux. With the trace's two choice-buffer
+       reads swapped, or the engine reading the other match list, every
+       assertion held and all three pages of the review's bench decoded
+       wrong, where 2.1's macro models gave X tokens by the first beat. A
+       gated clock held high through a run of accesses also passed
+       ``a_gate_open``.
+     - medium
+     - ``a_list_read_data`` and ``a_choice_read_data`` check that the
+       buffer on each read mux was read in the cycle before, and
+       ``a_gate_low`` that the gated clock is low before every edge. An
+       X model of idle read data was not taken, since the RTL may hold no
+       simulation-only code.
+     - ``make gate_controls``: ``list_read_swapped``,
+       ``choice_read_swapped`` and ``gate_stuck_high`` fail on their
+       assertions
+   * - V2
+     - Forcing the SRAM gates on in reset, as every other gate is, clocks
+       all 13 macros in every reset cycle, 35 mW while the core is held in
+       reset, for no effect: no flop sits behind the gate and every ce
+       register is cleared in reset.
+     - low
+     - The SRAM gates are not forced on in reset, and the specification
+       says why.
+     - ``a_gate_closed``, active in reset, in the bench's ``reset_core``
+       run; the four-state run
+   * - V3
+     - The specification put 29.6 mW within the plan's 30 to 37 mW, left
+       the price window's gate out of the gate list, and said that a macro
+       sees an edge exactly in its ce cycles, which reset and test did not
+       bear out.
+     - low
+     - The text is corrected.
+     - none beyond the text

@@ -648,11 +648,11 @@ Clock gates and crossings
 -------------------------
 
 Every clock gate is an ``lz_clock_gate`` (an ICG cell). The price engine, the
-trace, each of the 343 table entries and, from release 2.2, each of the 13
-SRAM wrappers have one, and the price tables load an entry through its gate
+price window, the trace, each of the 343 table entries and, from release
+2.2, each of the 13 SRAM wrappers have one (359 in all), and the price tables load an entry through its gate
 instead of a hold multiplexer per bit. The test enable
-of every gate is ``scan_en | scan_mode``. Every gate's enable is also forced
-on while its domain is in reset, so flops with a synchronous reset behind a
+of every gate is ``scan_en | scan_mode``. Every gate's enable but an SRAM
+gate's is also forced on while its domain is in reset, so flops with a synchronous reset behind a
 stalled gate still see edges and reset. Without it, a trace gated off with
 ``m_tok_valid`` high would keep it high through a core reset.
 
@@ -835,7 +835,8 @@ cycles saves 34.97 x (1 - 0.087), about 31.9 mW. The gate and its clock
 buffer cost a few microwatts each, since the gate's own clock pin sees
 every edge but its output only the enabled ones. The remaining estimate is
 about 29.6 mW (12.6 mW estimates, 1.7 mW leakage, about 3 mW of macro clock,
-12 mW of cells), within the 30 to 37 mW that the plan expected.
+12 mW of cells). That is a little under the plan's range of 30 to 37 mW,
+whose lower end assumed a mean duty of 0.1.
 
 The standard cells take about 11.9 mW, of which 9.8 mW is registers and the
 clock tree. A register clock gate pays only where a unit's registers hold
@@ -853,15 +854,44 @@ SRAM clock gates
 
 ``lz_sram_sp`` puts an ``lz_clock_gate`` in front of its macro's clock pin,
 enabled by the wrapper's ``ce``. Every unit computes ``ce`` in a register or
-from registers, and the gate latches it while the clock is low, so the
-macro sees a rising edge exactly in the cycles where ``ce_in`` is high. As
-with every gate, the enable is forced on while the core is in reset, and
-``scan_en | scan_mode`` enables it in test. A macro that sees no edge holds
-its read data, so the rule that read data is valid only in the cycle after
-a read is no longer seen by the macro models. Each unit's capture of read
-data therefore carries an assertion that its macro was read in the cycle
-before, and each wrapper carries one that the gated clock rose in every
-cycle where ``ce`` was high.
+from registers, and the gate latches it while the clock is low, so in
+``func`` the macro sees a rising edge in the cycles where ``ce_in`` is high
+and in no other. In test, ``scan_en | scan_mode`` opens the gate in every
+cycle. Unlike the other gates, an SRAM gate is not forced on while the core
+is in reset. No flop sits behind it and every ce register is cleared in
+reset, so forced edges would do nothing but cost the macros their whole
+clock power, 35 mW, for as long as the core is held in reset.
+
+A macro that sees no edge holds its read data, so the rule that read data
+is valid only in the cycle after a read is no longer seen by the macro
+models, which used to drive X after an edge with ``ce_in`` low. The RTL
+checks it with assertions instead:
+
+============================= ================== ==========================================
+Assertion                     Unit               Checks
+============================= ================== ==========================================
+``a_gate_open``               SRAM wrapper       the gated clock is high after every edge
+                                                 with ``ce`` high
+``a_gate_low``                SRAM wrapper       the gated clock is low before every edge,
+                                                 so each access gets an edge of its own
+``a_gate_closed``             SRAM wrapper       no edge with ``ce`` and the test enable
+                                                 low, in reset too
+``a_history_capture``,        history            a row is taken in the cycle after its
+``a_history_ahead_capture``                      banks were read
+``a_head_capture``            hash and head      the head word likewise
+``a_walker_capture``          tree walker        the node word likewise
+``a_list_read_data``          match collector    the list on the read mux was read in the
+                                                 cycle before the engine takes the word
+``a_engine_capture``          price engine       the engine takes the word in the cycle
+                                                 after its read request
+``a_choice_read_data``        price engine       the choice buffer on the read mux was read
+                                                 in the cycle before the trace takes it
+``a_trace_capture``           trace              the trace takes the word in the cycle
+                                                 after its read request
+============================= ================== ==========================================
+
+Each assertion is seen to fail on a copy of the RTL with the fault that it
+guards against (``make gate_controls``).
 
 The gate's ICGx1 output cannot drive a 25 fF macro clock pin with a sharp
 edge, so the clock-tree stage adds a clock buffer (BUFx4f) behind each gate

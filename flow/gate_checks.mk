@@ -16,7 +16,10 @@ GATE_CONTROLS := \
   head_capture_late:a_head_capture \
   walker_capture_late:a_walker_capture \
   engine_capture_late:a_engine_capture \
-  trace_capture_late:a_trace_capture
+  trace_capture_late:a_trace_capture \
+  gate_stuck_high:a_gate_low \
+  list_read_swapped:a_list_read_data \
+  choice_read_swapped:a_choice_read_data
 
 .PHONY: gate_controls
 

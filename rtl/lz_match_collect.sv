@@ -277,6 +277,11 @@ module lz_match_collect (
     !(pos_valid || page_end) || fill_open || !full[fill_sel]);
   a_list_port: assert property (@(posedge clk) disable iff (rst)
     !(ml_rd_en && wr_ce[read_sel]));
+
+  // The list word that the price engine captures comes from the list that
+  // was read in the cycle before.
+  a_list_read_data: assert property (@(posedge clk) disable iff (rst)
+    $past(ml_rd_en) |-> (rd_sel_q ? $past(list_ce[1] && !wr_ce[1]) : $past(list_ce[0] && !wr_ce[0])));
   a_read_valid: assert property (@(posedge clk) disable iff (rst)
     !(ml_rd_en || ml_done) || ml_valid);
 

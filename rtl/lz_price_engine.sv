@@ -556,4 +556,10 @@ module lz_price_engine
   a_choice_port: assert property (@(posedge clk) disable iff (rst)
     !(choice_rd_en && choice_we && (read_buffer == write_buffer)));
 
+  // The choice word that the trace captures comes from the buffer that was
+  // read in the cycle before.
+  a_choice_read_data: assert property (@(posedge clk) disable iff (rst)
+    $past(choice_rd_en) |-> (read_buffer ? $past(read_choice1 && !write_choice1)
+                                         : $past(read_choice0 && !write_choice0)));
+
 endmodule

@@ -17,13 +17,16 @@ module lz_sram_sp #(
   // Clock gate
   // The macro gets an edge only where ce is high, so its read data holds
   // between accesses. Nothing may rely on that: read data is valid only in
-  // the cycle after a read (ce=1, we=0).
+  // the cycle after a read (ce=1, we=0). The gate is not forced on in reset
+  // as the others are, since no flop sits behind it and every ce register
+  // is cleared then, and forced edges would cost each macro its full clock
+  // power while the core is held in reset.
   logic gated_clk;
 
   lz_clock_gate u_clock_gate (
     .clk        (clk),
     .enable     (ce),
-    .rst        (rst),
+    .rst        (1'b0),
     .test_enable(test_enable),
     .gated_clk  (gated_clk)
   );
@@ -84,7 +87,9 @@ module lz_sram_sp #(
   // gate latched for that edge.
   a_gate_open: assert property (@(negedge clk) disable iff (rst)
     $past(ce) |-> gated_clk);
-  a_gate_closed: assert property (@(negedge clk) disable iff (rst)
-    !$past(ce | rst | test_enable) |-> !gated_clk);
+  a_gate_closed: assert property (@(negedge clk)
+    !$past(ce | test_enable) |-> !gated_clk);
+  a_gate_low: assert property (@(posedge clk) disable iff (rst)
+    !gated_clk);
 
 endmodule

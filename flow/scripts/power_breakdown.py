@@ -222,15 +222,15 @@ def main():
         for sram in summary[2]:
             rows.append([sram["name"].split(".u_macro")[0], sram["cell"], f"{sram['duty']:.4f}",
                          f"{sram['clock']:.3f}", f"{sram['data']:.3f}", f"{sram['leakage']:.3f}",
-                         f"{sram['estimate']:.2f}", f"{sram['full'] * (1 - sram['duty']):.3f}"])
+                         f"{sram['estimate']:.2f}", f"{sram['clock'] - sram['full'] * sram['duty']:.3f}"])
         totals = [sum(sram[key] for sram in summary[2]) for key in ("clock", "data", "leakage", "estimate")]
         mean_duty = sum(sram["duty"] for sram in summary[2]) / len(summary[2])
-        saving = sum(sram["full"] * (1 - sram["duty"]) for sram in summary[2])
+        saving = sum(sram["clock"] - sram["full"] * sram["duty"] for sram in summary[2])
         rows.append(["all 13", "", f"{mean_duty:.4f}", *(f"{value:.3f}" for value in totals[:3]), f"{totals[3]:.2f}",
                      f"{saving:.3f}"])
-        out += [f"SRAMs, {name} (mW; ce duty on the workload; clock pin saving if it saw only the ce cycles)", "",
+        out += [f"SRAMs, {name} (mW; ce duty on the workload; clock pin power above what its ce cycles need)", "",
                 table(rows, ["wrapper", "macro", "ce duty", "clock pin", "data pins", "leakage", "estimate",
-                             "saving"]), ""]
+                             "above ce"]), ""]
 
     # Clock gates
     for name, summary in zip(names, summaries):

@@ -8,10 +8,10 @@ the fast corner. Overflow is global routing's, and DRC counts sign-off's
 violations.
 
 ``signoff.csv`` is generated: ``signoff run signoff/hyrrokkin_lz.toml
---record`` writes its rows, and the same with ``hyrrokkin_lz_eco.toml`` the
-ECO's, from the whole sign-offs of runs r20 and r21 (release 2.1,
-1.000 ns), and later runs are held to its figures. Release 2.0 recorded
-r16's, in the file at its commit. Releases 1.0 to 1.2
+--record`` writes its rows, from the whole sign-off of run r26 (release
+2.2, 1.000 ns), and later runs are held to its figures. Release 2.1
+recorded r20's and, for its ECO configuration, r21's, and release 2.0
+r16's, in the file at their commits. Releases 1.0 to 1.2
 recorded theirs at 1.111 ns, in the file at their commits. The record of
 each run is in the file named in the first column.
 
@@ -263,3 +263,25 @@ each run is in the file named in the first column.
      - 0
      - as r20 and r21
      - as r20
+   * - `r24_power_breakdown.rst <r24_power_breakdown.rst>`_
+     - fc7e2f0
+     - power breakdown of r23's ECO sign-off folder (release 2.1's layout),
+       no new layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as r21
+     - as r21
+   * - `r25_gated_srams.rst <r25_gated_srams.rst>`_
+     - 0625cb0
+     - first gated SRAM clocks, GDS, whole sign-off, SIGNOFF FAIL on the
+       record of power alone (29.09 mW against 61.48)
+     - +50.7
+     - 0
+     - +6.2
+     - not kept (the report was overwritten by r26)
+     - 0
+     - 45,864 synthesized, 53,561 placed without fill
+     - 8,996 cells, 23,986 macros

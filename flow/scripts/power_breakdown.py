@@ -82,7 +82,7 @@ def kind_of(name, cell):
         return "logic"
     if REPAIR.match(name):
         return "repair buffers"
-    if re.match(r"^(input|output)\d|^scan_out_", name):
+    if re.match(r"^(input|output)\d|^scan_out_", name) or "_port_buffer" in name:
         return "port buffers"
     fail(f"{name} ({cell}) fits no kind")
 

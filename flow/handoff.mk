@@ -168,3 +168,11 @@ handoff_compare: $(HANDOFF_FILES)
 	python3 flow/scripts/handoff_compare.py $(HANDOFF_REFERENCE) $(HANDOFF_DIR) --top $(TOP) --same-tile \
 	  --models "$(HANDOFF_MODEL_CORNERS)" --report $(HANDOFF_REPORT_DIR)/compare.rpt \
 	  $(if $(HANDOFF_CHANGED_ARCS),--changed $(HANDOFF_CHANGED_ARCS))
+
+# Port groups of the models against the earlier release's, at the ports' own
+# loads and slews, for the integration notes
+.PHONY: handoff_ports
+handoff_ports: $(HANDOFF_FILES)
+	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff_ports: set HANDOFF_REFERENCE to the earlier views"; exit 1; }
+	cd flow/scripts && python3 handoff_ports.py $(abspath $(HANDOFF_REFERENCE)) $(abspath $(HANDOFF_DIR)) --top $(TOP) \
+	  --models "$(HANDOFF_MODEL_CORNERS)"

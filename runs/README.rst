@@ -285,3 +285,14 @@ each run is in the file named in the first column.
      - 0
      - 45,864 synthesized, 53,561 placed without fill
      - 8,996 cells, 23,986 macros
+   * - `r26_signoff.rst <r26_signoff.rst>`_
+     - cb29208
+     - gated base with the review's changes, GDS, whole sign-off with
+       ``--record``, SIGNOFF PASS; hand-off views and compare with 2.1
+     - +35.4
+     - 0
+     - +8.3
+     - 25
+     - 0
+     - 46,021 synthesized, 53,370 placed without fill (1,040 spares)
+     - 8,941 cells, 23,986 macros

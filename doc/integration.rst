@@ -7,9 +7,9 @@ the page DMA on its west side and the entropy coder on its east side, with
 the controller's APB on its south side. It is delivered as one flat hard
 block, ``hyrrokkin_lz``, on the seven-layer ASAP7 stack. The ports and
 registers are specified in the interface specification. These notes cover
-what the engine tile must provide and expect. Figures come from run r21,
-the sign-off of release 2.1's layout (the metal-only ECO on the base of run
-r20) at 1 GHz, unless a line names another run.
+what the engine tile must provide and expect. Figures come from run r26,
+the sign-off of release 2.2's layout at 1 GHz, unless a line names another
+run.
 Figures that rest on the SRAMs' typical-only views or on the specification's macro power are
 estimates.
 
@@ -58,9 +58,9 @@ the routed design by our own clock report:
 ====== ================= ======== ===================
 Corner Insertion delay   Skew     SRAM clock pins
 ====== ================= ======== ===================
-SS     283.8 ps          36.8 ps  217.6 to 234.9 ps
-TT     227.0 ps          32.3 ps  178.2 to 186.6 ps
-FF     197.4 ps          30.7 ps  156.4 to 163.0 ps
+SS     310.6 ps          34.9 ps  192.6 to 250.9 ps
+TT     246.3 ps          31.1 ps  153.8 to 197.5 ps
+FF     212.4 ps          29.1 ps  132.7 to 168.9 ps
 ====== ================= ======== ===================
 
 The port budgets count from the mean register arrival, so a tile that taps
@@ -80,6 +80,53 @@ wait with ``apb_pready`` low until ``clk`` runs. In scan shift one 100 MHz
 clock drives both ``clk`` and ``pclk``.
 
 
+Release 2.2
+===========
+
+Release 2.2 is a new base of the same tile, a new mask set, that gates
+every SRAM clock and carries release 2.1's register set in its RTL. It
+keeps 2.1's outline, 465 pins, pin order, abstract and bump list (``make
+handoff_compare`` against 2.1's shipped views finds them equal, run r26).
+What changes for the tile:
+
+* Power on the sustained workload falls from 61.5 mW to 28.8 mW at the
+  typical corner, and the static drop from 2.66% / 2.67% to 1.56% / 1.60%
+  on VDD / VSS. Both rest on the macros' estimated power.
+* Each SRAM clock passes a clock gate in its wrapper, so a macro sees an
+  edge only in the cycles in which it is read or written. The gates are not
+  forced on in reset, so a block held in reset draws no macro clock power.
+  ``scan_mode`` and ``scan_en`` open them, as every gate.
+* Every timing arc of the views moves, since the block is synthesized,
+  placed and routed anew, and the core clock's insertion at slow rises from
+  283.8 ps to 310.6 ps. ``flow/handoff_changed_arcs.txt`` lists the arcs by
+  interface. At the ports' own loads and slews (``make handoff_ports``):
+
+=============================== ============ ============ ============ ============
+Group, worst over its ports     2.1 slow     2.2 slow     2.1 fast     2.2 fast
+=============================== ============ ============ ============ ============
+page input setup                7.4 ps       -36.9 ps     -21.7 ps     -43.7 ps
+page input hold                 200.2 ps     226.3 ps     147.5 ps     167.2 ps
+``s_axis_tready`` clock to out  470.6 ps     536.8 ps     291.6 ps     338.2 ps
+token outputs clock to out      477.4 ps     464.4 ps     293.0 ps     294.6 ps
+``m_tok_ready`` setup           72.9 ps      102.1 ps     -2.4 ps      16.4 ps
+APB inputs setup                275.9 ps     217.1 ps     151.5 ps     119.9 ps
+APB inputs hold                 25.4 ps      6.8 ps       29.3 ps      18.7 ps
+APB outputs clock to out        337.5 ps     298.5 ps     192.7 ps     172.8 ps
+=============================== ============ ============ ============ ============
+
+The figures are at a clock transition of 20 ps, an input transition of
+15 ps and the ports' loads, and count from the edge at the ``clk`` or
+``pclk`` pin. The tile's timing must be run again on the 2.2 views.
+
+Release 2.1 and release 2.2 read the same ID, 0x4C5A_0002, because
+software sees the same registers on both: the ID revision is that of the
+register set (interface specification, Registers). Software cannot tell the
+two apart and need not, since their registers and their behaviour at the
+ports are the same. The views tell them apart: the 2.2 netlist holds a
+clock gate (``u_clock_gate``) in each of the 13 SRAM wrappers, which 2.1's
+lacks, and its timing models carry the arcs above.
+
+
 Release 2.1
 ===========
 
@@ -97,21 +144,15 @@ the core clock tree and stay off the scan chains, whose lengths are those of
 2.0. Every standard cell lies within 31.4 um of a group. Because the spares
 go in after detailed placement and the clock tree, repair and routing are
 built anew around them, every timing arc of the views moves against 2.0, by
-up to 69.9 ps (``s_axis_*`` setup arcs at slow), and
-``flow/handoff_changed_arcs.txt`` lists them by interface. The tile's timing
-must be run again on the 2.1 views.
+up to 69.9 ps (``s_axis_*`` setup arcs at slow), and the release's
+``flow/handoff_changed_arcs.txt`` listed them by interface.
 
-The metal revision is in ID[15:0]. The base layers are drawn for revision
-1 (ID 0x4C5A_0001, STATUS bits 1 and 2 read 0). Release 2.1 ships revision
-2, which cuts only the masks of M1 to M5 and V1 to V4 again: ID reads
-0x4C5A_0002, STATUS[1] follows ``m_tok_valid`` and STATUS[2]
-``s_axis_tready`` (interface specification, Registers). Against the base,
-revision 2 moves only ``m_tok_valid``'s clock to output, by +25.3 ps at slow
-and +12.5 ps at fast, since its register now also drives a spare inverter
-(``eco/changed_arcs.txt``); every other arc stays within 0.8 ps. The
-hand-off views of release 2.1 are those of revision 2 (``make
-eco_handoff``). A later metal-only change takes the next revision and starts
-from the same base layers.
+Release 2.1 shipped its metal-only change, which cuts only the masks of
+M1 to M5 and V1 to V4 again: ID reads 0x4C5A_0002, STATUS[1] follows
+``m_tok_valid`` and STATUS[2] ``s_axis_tready``. Against its own base layers
+(ID 0x4C5A_0001), the change moved only ``m_tok_valid``'s clock to output,
+by +25.3 ps at slow and +12.5 ps at fast. The hand-off views of release 2.1
+are those of the change, built by ``make eco_handoff`` at its commit.
 
 
 Release 2.0
@@ -164,16 +205,18 @@ Timing at the tile
 The timing views leave out the bounds between ``core_clk`` and ``apb_clk``
 (one core period as a maximum delay, and no hold check) and the maximum
 delay of the resets. The tile's constraints must apply them. The block keeps
-+9.0 ps of hold slack at FF in ``func`` and in ``shift`` at sign-off, on a
-scan input inside the history (release 2.0: +6.5 ps on a write data pin of a
-history bank). Its repair aims at 10 ps by the flow's own
++8.3 ps of hold slack at FF in ``func`` and in ``shift`` at sign-off, on a
+scan path from a price lane into a table entry (release 2.1: +9.0 ps on a
+scan input inside the history). Its repair aims at 10 ps by the flow's own
 extraction, because a flat check of the tile can read the block's internal
 hold a few picoseconds worse than the block alone (the tile's clock driver
 and wires change the slew at ``clk``), but sign-off's extraction reads
 those paths a few picoseconds lower. Release 1.2 kept +9.2 ps. A tile check
-that reads the block's hold more than 9.0 ps worse than sign-off must be
-raised with us. Setup keeps +71.9 ps at SS in ``func``, from ``s_axis_tlast``
-to the page input's mode register (release 2.0: +76.4 ps).
+that reads the block's hold more than 8.3 ps worse than sign-off must be
+raised with us. Setup keeps +35.4 ps at SS in ``func``, on the output path
+from the last ``pclk`` flop of scan chain 2 to ``scan_out[2]``, and +65.1 ps
+between registers (release 2.1: +71.9 ps, from ``s_axis_tlast`` to the page
+input's mode register).
 
 
 Resets
@@ -239,13 +282,14 @@ every engine at the same phase, which an engine pitch that is a multiple of
 
 Rails run on M1 and M2, and straps on M5, M6 and M7. The grid takes 12.8%
 of the M6 tracks and 25.8% of the M7 tracks. On the sustained workload at
-1 GHz the block draws 61.5 mW at the typical corner (61.2 mW in release
-2.0), 49.6 mW of it in the SRAMs, whose power comes from their Liberty
+1 GHz the block draws 28.8 mW at the typical corner (61.5 mW in release
+2.1), 17.4 mW of it in the SRAMs, whose power comes from their Liberty
 views and the specification's estimates, so power and drop are estimates.
-The block's static drop from the points down is 2.66% (18.6 mV) on VDD and
-2.67% (18.7 mV) on VSS, against 3% per rail (2.0: 2.61% and 2.65%). Since
+Held in reset with ``clk`` running, the block draws no macro clock power.
+The block's static drop from the points down is 1.56% (10.9 mV) on VDD and
+1.60% (11.2 mV) on VSS, against 3% per rail (2.1: 2.66% and 2.67%). Since
 the drops of the two levels add, the tile's grid must bring the points to
-within 0.34% of the supply on VDD and 0.33% on VSS for a chip limit of 3%.
+within 1.44% of the supply on VDD and 1.40% on VSS for a chip limit of 3%.
 
 
 Scan
@@ -268,7 +312,7 @@ Programming the price tables
 The tables come out of a core reset with their defaults, which price every
 literal at 8 bits. Loading a table set goes as follows:
 
-#. After both resets, read ID (0x4C5A_0001) and PARAM, and write 0x3 to
+#. After both resets, read ID (0x4C5A_0002) and PARAM, and write 0x3 to
    ERROR to start from a clean state.
 #. To change tables at a page boundary, stop the DMA after a page and wait
    until STATUS[0] reads 0.

@@ -849,6 +849,12 @@ adds no register gate. The three existing gates (price engine, price window
 and trace) stay, with enable duties of 0.119, 0.058 and 0.083, and the 343
 table-entry gates are enabled only while the tables load (a duty of 0.0001).
 
+Release 2.2 as built draws 28.76 mW (run r26): the SRAM clock pins 3.03
+mW, exactly what their ce cycles need, the clock tree 4.17 mW, 0.57 mW less
+than before since it no longer drives 13 macro pins in every cycle, and the
+rest as in release 2.1. The static drop falls from 2.66% and 2.67% to
+1.56% and 1.60% on VDD and VSS.
+
 SRAM clock gates
 ----------------
 
@@ -1009,7 +1015,8 @@ distance it moved. The 6 um margin of the added groups covers cells that
 repair and the clock tree add beside placed ones. On the release 2.1 base
 the grid alone gives 52 groups, 1,040 cells and 103.9 um\ :sup:`2`, 1.17% of
 the other standard cells' area, and the farthest cell lies 31.4 um from a
-group (run r20). ``make spare_reach`` measures the reach on the final layout, checks
+group (run r20). On the release 2.2 base the grid again gives 52 groups,
+and the farthest cell lies 30.65 um from one (run r26). ``make spare_reach`` measures the reach on the final layout, checks
 that every group is complete, out of the macro halos and tied where unused,
 and runs with the other own checks of ``make signoff``.
 

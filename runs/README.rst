@@ -296,3 +296,14 @@ each run is in the file named in the first column.
      - 0
      - 46,021 synthesized, 53,370 placed without fill (1,040 spares)
      - 8,941 cells, 23,986 macros
+   * - `r28_release.rst <r28_release.rst>`_
+     - 4fcd64c
+     - release sign-off of 2.2 from a fresh clone, release bars in the
+       checkout, SIGNOFF PASS both
+     - +35.4
+     - 0
+     - +8.3
+     - as r26
+     - 0
+     - as r26
+     - as r26

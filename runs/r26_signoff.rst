@@ -39,6 +39,18 @@ the chain that holds the ``pclk`` flops. Register to register, the worst is
 a price lane's match price (+65.1 ps). Hold at FF is +8.3 ps, on a scan path
 from a price lane into a table entry.
 
+Mutants
+-------
+
+The command caught 29 of 30 mutants and 17 of 20 of the control draw. Of
+the gating logic it drew four: 11 and 98 (table-entry gates) were caught,
+106 (the trace's enable) was proved equivalent, and 14 and 29, which hold
+the second choice buffer's ce high, were set aside, since they change only
+the RAM's pins while idle and reads that no output uses. Such a fault costs
+power and nothing else, so no test sees it but the power figure. The
+survivors 12, 94, 96 and 109 are proved by ``make mutant_proofs`` to
+change no output.
+
 Clocks
 ------
 

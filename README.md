@@ -127,6 +127,9 @@ Open and weak points:
 - The fakeram macros have no layout, so DRC and LVS see them as black boxes.
 - The sign-off command counts mutants 12, 94, 96 and 109 of its draw as
   survivors; `make mutant_proofs` proves that all four change no output.
+  Mutants 14 and 29, which hold a choice buffer's ce high, touch only
+  power: the command sets them aside as changing idle RAM pins and reads
+  that no output uses, and no test but the power figure sees such a fault.
 - Eight lanes buy no throughput over four, since the cost recurrence takes
   two cycles per position (specification, and review row F1).
 

@@ -296,6 +296,16 @@ each run is in the file named in the first column.
      - 0
      - 46,021 synthesized, 53,370 placed without fill (1,040 spares)
      - 8,941 cells, 23,986 macros
+   * - `r27_drc_windows.rst <r27_drc_windows.rst>`_
+     - 4fcd64c
+     - DRC only, 19 further draws on r26's layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in 440 of 693 windows
+     - as r26
+     - as r26
    * - `r28_release.rst <r28_release.rst>`_
      - 4fcd64c
      - release sign-off of 2.2 from a fresh clone, release bars in the

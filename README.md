@@ -80,7 +80,7 @@ estimates.
 | Grid share of tracks | M7 <= 30%, M6 <= 15% | M7 25.8%, M6 12.8% | r26 |
 | Static IR drop per rail (estimate) | <= 3% | VDD 1.56% (10.9 mV), VSS 1.60% (11.2 mV) | r26 |
 | No shape on M8, M9, V7, V8 | none | none | r26 |
-| DRC and LVS | clean | 0 violations; LVS clean | r26 |
+| DRC and LVS | clean | 0 violations in every draw; 20 draws checked 440 of 693 windows; LVS clean | r26, r27 |
 | Spare cells within reach | every standard cell within 40 um of a group | 30.65 um at most, 52 groups | r26 |
 | Register port at any clock ratio | correct for any ratio and phase | bench run `clock_ratio` passes, and at 1 GHz in place of 900 MHz (`make clock_ratio_1ghz`); `make bridge_proof` proved; both controls fail on the bridge of release 1.0 | r26 |
 | Size | about 50,000 instances | 46,021 synthesized cells; 53,370 placed cells without fill, taps and end caps, 1,040 of them spares | r26 |
@@ -93,7 +93,7 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Closed and open
 
-Closed in release 2.2 (r24 to r26): the power breakdown of 2.1 and the
+Closed in release 2.2 (r24 to r28): the power breakdown of 2.1 and the
 plan derived from it, the gated SRAM clocks with their assertions and
 controls, the register set of 2.1 in the RTL, the tree step and clock
 report for the gates, the new base signed off in the same tile with the
@@ -122,8 +122,9 @@ Open and weak points:
   900 MHz. `make clock_ratio_1ghz` runs it at 1 GHz from a patched copy
   (review row G2), so the signed-off bench itself has no phase at the
   rating.
-- The DRC deck runs on a fifth of the die's 693 windows in each run, so a
-  single sign-off does not check the whole die.
+- The DRC deck runs on a fifth of the die's 693 windows in each run. Twenty
+  draws on the released layout checked 440 windows; the other 253 are not
+  checked (r27).
 - The fakeram macros have no layout, so DRC and LVS see them as black boxes.
 - The sign-off command counts mutants 12, 94, 96 and 109 of its draw as
   survivors; `make mutant_proofs` proves that all four change no output.

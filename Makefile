@@ -73,7 +73,7 @@ define run_stage
 	@start=$$(date +%s); $(2) > $(LOG_DIR)/$(1).log 2>&1; status=$$?; \
 	  seconds=$$(( $$(date +%s) - start )); \
 	  echo "$(1) $$seconds s exit $$status" >> $(LOG_DIR)/times.log; \
-	  echo "[$(1)] $$seconds s, exit $$status, log $(LOG_DIR)/$(1).log"; \
+	  echo "[$(1)] $$seconds s, exit $$status, log $(patsubst $(CURDIR)/%,%,$(LOG_DIR))/$(1).log"; \
 	  if [ $$status -ne 0 ]; then grep -E "FLOW-FAIL|^FAIL|ERROR|Error" $(LOG_DIR)/$(1).log | tail -20; exit $$status; fi
 endef
 

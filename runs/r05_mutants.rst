@@ -13,7 +13,7 @@ at eight lanes.
 Command of both runs, each with its own folder::
 
    signoff run signoff/hyrrokkin_lz.toml --only lock,design,bench,coverage,mutants \
-       -j 4 --out /var/cache/hyrrokkin_lz/runs/NAME
+       -j 4 --out build/runs/NAME
 
 Survivors before, on caa0352 (``func8``)::
 

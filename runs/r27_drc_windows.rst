@@ -16,12 +16,12 @@ checked grew as the draws were added, ever more slowly, because the draw
 favours windows with much layout::
 
    run                                      files named   new so far
-   /work/main/build/signoff/hyrrokkin_lz      139   139   139    139
-   /work/main/build/drc_seeds/seed_2          139   139    57    196
-   /work/main/build/drc_seeds/seed_5          139   139    32    288
-   /work/main/build/drc_seeds/seed_10         139   139     9    347
-   /work/main/build/drc_seeds/seed_15         139   139    13    404
-   /work/main/build/drc_seeds/seed_20         139   139     8    440
+   build/signoff/hyrrokkin_lz                 139   139   139    139
+   build/drc_seeds/seed_2                     139   139    57    196
+   build/drc_seeds/seed_5                     139   139    32    288
+   build/drc_seeds/seed_10                    139   139     9    347
+   build/drc_seeds/seed_15                    139   139    13    404
+   build/drc_seeds/seed_20                    139   139     8    440
 
    drc_windows: 20 runs checked 440 of 693 windows (63%)
 

@@ -24,7 +24,7 @@ proc plain_name {name} {
 
 foreach path [list $::env(CHECK_DEF) $::env(CHECK_FLOORPLAN_DEF) $tech_lef] {
   if {![file readable $path]} {
-    puts "FAIL inputs: $path not readable"
+    puts "FAIL inputs: [string map [list [pwd]/ {}] $path] not readable"
     exit 1
   }
 }

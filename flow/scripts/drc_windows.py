@@ -111,6 +111,13 @@ def label(window):
     return f"{window[0]},{window[1]}"
 
 
+def shown(path):
+    """A path inside the checkout relative to it; one outside by its own name only."""
+    text = os.path.abspath(path)
+    here = os.getcwd() + os.sep
+    return text[len(here):] if text.startswith(here) else f"{os.path.basename(text)} (outside the checkout)"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="the layout's DEF, for its die")
@@ -158,14 +165,14 @@ def main():
         windows = {}
         for path, window, detail in named:
             if window is None:
-                failures.append(f"{path} can't be named: {detail}")
+                failures.append(f"{shown(path)} can't be named: {detail}")
                 continue
             if window in windows:
-                failures.append(f"{path} and {windows[window]} both name window {label(window)}")
+                failures.append(f"{shown(path)} and {shown(windows[window])} both name window {label(window)}")
             windows[window] = path
         new = set(windows) - seen
         seen |= new
-        say(f"{folder:40} {len(files):5} {len(windows):5} {len(new):5} {len(seen):6}")
+        say(f"{shown(folder):40} {len(files):5} {len(windows):5} {len(new):5} {len(seen):6}")
 
     if failures:
         for failure in failures:

@@ -101,7 +101,7 @@ def merge(args, numbers):
     lef_files = lef_paths(options, args.def_file)
     missing = [path for path in lef_files if not os.path.isfile(path)]
     for path in missing:
-        print(f"[ERROR] LEF file {path} not found from the DEF's folder")
+        print(f"[ERROR] LEF file {os.path.basename(path)} not found from the DEF's folder")
     if missing:
         return len(missing)
     vias = used_lef_vias(lef_files, args.def_file)
@@ -145,7 +145,7 @@ def merge(args, numbers):
 
     errors += check_removed(result, result_top, numbers)
     result.write(args.out)
-    print(f"wrote {args.out}: {sum(1 for _ in result.each_cell())} cells")
+    print(f"wrote {os.path.relpath(args.out) if os.path.abspath(args.out).startswith(os.getcwd() + os.sep) else os.path.basename(args.out)}: {sum(1 for _ in result.each_cell())} cells")
     return errors
 
 

@@ -17,11 +17,11 @@ proc read_text {file} {
 # Files
 foreach file $::env(HANDOFF_FILES) {
   if {![file exists $file]} {
-    fault "$file missing"
+    fault "[string map [list [pwd]/ {}] $file] missing"
   } elseif {[file size $file] == 0} {
-    fault "$file empty"
+    fault "[string map [list [pwd]/ {}] $file] empty"
   } else {
-    puts [format "%12d  %s" [file size $file] $file]
+    puts [format "%12d  %s" [file size $file] [string map [list [pwd]/ {}] $file]]
   }
 }
 

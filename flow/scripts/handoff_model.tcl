@@ -36,4 +36,4 @@ regsub {voltage_map\("VDD", [^)]+\)} $text "voltage_map(\"VDD\", [dict get $nomi
 set channel [open $model w]
 puts -nonewline $channel $text
 close $channel
-puts "model $model at [dict get $nominal nom_voltage] V, [dict get $nominal nom_temperature] C"
+puts "model [file tail $model] at [dict get $nominal nom_voltage] V, [dict get $nominal nom_temperature] C"

@@ -76,7 +76,7 @@ def main():
         for side, folder in (("reference", args.reference), ("current", args.current)):
             path = folder / f"{args.top}_{corner}.lib"
             if not path.is_file():
-                print(f"FAIL handoff_ports: {path} missing")
+                print(f"FAIL handoff_ports: {path.name} missing from {path.parent.name}")
                 sys.exit(1)
             models[side, corner] = liberty_model(path, args.top)[0]
 

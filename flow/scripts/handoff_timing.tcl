@@ -62,5 +62,5 @@ foreach mode $modes {
     report_checks -scene $scene -path_delay $side -to $outputs -group_path_count [llength $outputs] \
       -endpoint_path_count 1 -format end -digits 1 >> $file
   }
-  puts "wrote $file"
+  puts "wrote [string map [list [pwd]/ {}] $file]"
 }

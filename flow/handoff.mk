@@ -14,6 +14,7 @@ HANDOFF_MODES := func shift
 HANDOFF_RAILS := VDD VSS
 HANDOFF_PINS := 463
 HANDOFF_RC_RULES := $(KIT_DIR)/rcx_patterns.rules
+SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/$(TOP)
 HANDOFF_COMMON := flow/handoff_settings.tcl flow/scripts/handoff_common.tcl $(ROUTE_COMMON) $(FLOW_COMMON)
 
 HANDOFF_DB := $(HANDOFF_DIR)/$(TOP).odb
@@ -41,9 +42,39 @@ $(HANDOFF_DIR)/$(TOP).%: $(HANDOFF_LAYOUT_DIR)/final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_%.sdc: $(SDC_DIR)/%.sdc
+# Hand-off constraints
+# Each mode's SDC is the sign-off SDC with its port delays counted from a
+# named register clock pin, chosen from the clock arrivals at every corner on
+# sign-off's own parasitics, so sign-off's run on this layout must exist.
+signoff_corner = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,$(if $(filter fast,$(1)),FF,$(error no sign-off corner for $(1)))))
+HANDOFF_SIGNOFF_CHECK := $(HANDOFF_WORK_DIR)/signoff_layout.txt
+
+$(HANDOFF_SIGNOFF_CHECK): $(HANDOFF_LAYOUT_DIR)/final.def $(wildcard $(SIGNOFF_RUN_DIR)/report.json) flow/scripts/handoff_sdc_compare.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 flow/scripts/handoff_sdc_compare.py --check-layout --signoff-run $(SIGNOFF_RUN_DIR) \
+	  --def $(HANDOFF_LAYOUT_DIR)/final.def > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+define handoff_latency
+$(eval $(call stamp_rule,$(HANDOFF_STAMP)_latency_$(1)_$(2),$(HANDOFF_LAYOUT_DIR)/final.odb \
+  $(SIGNOFF_RUN_DIR)/parasitics/$(call signoff_corner,$(2)).spef $(SDC_DIR)/$(1).sdc $(HANDOFF_SIGNOFF_CHECK) \
+  flow/scripts/handoff_latency.tcl $(HANDOFF_COMMON),LAYOUT_VERSION))
+$(HANDOFF_WORK_DIR)/latency_$(1)_$(2).tsv: $(STAMP_DIR)/$(HANDOFF_STAMP)_latency_$(1)_$(2).hash
+	$$(call run_stage,$(HANDOFF_STAMP)_latency_$(1)_$(2),LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  HANDOFF_CORNER=$(2) HANDOFF_MODE=$(1) HANDOFF_SDC=$(abspath $(SDC_DIR)/$(1).sdc) \
+	  HANDOFF_SPEF=$(SIGNOFF_RUN_DIR)/parasitics/$(call signoff_corner,$(2)).spef HANDOFF_LATENCY=$$@ \
+	  $(LAYOUT) $(FLOW_DIR)/scripts/handoff_latency.tcl)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_latency,$(mode),$(corner)))))
+
+define handoff_sdc
+$(HANDOFF_DIR)/$(TOP)_$(1).sdc: $(SDC_DIR)/$(1).sdc flow/scripts/handoff_sdc.tcl flow/handoff_sdc_settings.tcl flow/handoff_settings.tcl flow/settings.tcl \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK_DIR)/latency_$(1)_$(corner).tsv)
+	@mkdir -p $$(@D)
+	tclsh flow/scripts/handoff_sdc.tcl $(SDC_DIR)/$(1).sdc $$@ $(SIGNOFF_RUN_DIR)/timing/$(1) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK_DIR)/latency_$(1)_$(corner).tsv)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
 $(HANDOFF_PLATFORM): $(PLATFORM_SCRIPT)
 	@mkdir -p $(@D)
@@ -103,7 +134,6 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,$(HANDOFF_STAM
 # Static drop on each rail
 # The drop is judged at the workload's power, which the flow has no run of,
 # so the reports are sign-off's on this very layout.
-SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/$(TOP)
 
 $(HANDOFF_IR) &: $(HANDOFF_LAYOUT_DIR)/final.def flow/scripts/handoff_drop.py $(wildcard $(SIGNOFF_RUN_DIR)/report.json)
 	$(call run_stage,handoff_drop,$(GDS_PYTHON) flow/scripts/handoff_drop.py --report $(SIGNOFF_RUN_DIR)/report.json \
@@ -111,13 +141,80 @@ $(HANDOFF_IR) &: $(HANDOFF_LAYOUT_DIR)/final.def flow/scripts/handoff_drop.py $(
 
 handoff_views: $(HANDOFF_FILES)
 
+# Read-back of the hand-off constraints
+# Each mode at each corner is timed as the level above would time the tile:
+# the kit's and the macros' libraries, the delivered netlist and parasitics
+# and the hand-off SDC, read by an interpreter that knows only SDC commands.
+# Every figure must stay within 2 ps of sign-off's run on the same layout.
+# HANDOFF_READBACK_PARASITICS=signoff times sign-off's own extraction in
+# place of the delivered one, which sets the SDC apart from the parasitics.
+# The router's timer counts a -reference_pin from the capture side of the
+# path with reconvergence credit, where sign-off's timer takes the reference
+# pin's arrival on the side of the delay, so the read-back runs in the timer
+# that sign-off runs.
+READBACK_TIMER ?= sta -exit -no_splash
+HANDOFF_READBACK_PARASITICS ?= delivered
+HANDOFF_READBACK_DIR = $(HANDOFF_WORK_DIR)/readback_$(HANDOFF_READBACK_PARASITICS)
+readback_spef = $(if $(filter signoff,$(HANDOFF_READBACK_PARASITICS)),$(SIGNOFF_RUN_DIR)/parasitics/$(call \
+  signoff_corner,$(1)).spef,$(HANDOFF_DIR)/$(TOP)_$(1).spef)
+HANDOFF_READBACK_FIGURES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+  $(HANDOFF_READBACK_DIR)/$(mode)_$(corner).tsv))
+
+# One session: $(call readback_session,SDC,MODE,CORNER,FIGURES). A session
+# that stops writes why into its figures, and the comparison fails on it.
+readback_session = mkdir -p $(dir $(strip $(4))) && FLOW_DIR=$(FLOW_DIR) HANDOFF_CORNER=$(strip $(3)) \
+  HANDOFF_MODE=$(strip $(2)) HANDOFF_SDC=$(strip $(1)) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
+  HANDOFF_SPEF=$(call readback_spef,$(strip $(3))) HANDOFF_FIGURES=$(strip $(4)) \
+  $(READBACK_TIMER) flow/scripts/handoff_sdc_readback.tcl > $(basename $(strip $(4))).log 2>&1 || true
+
+.PHONY: handoff_sdc_readback handoff_sdc_controls
+handoff_sdc_readback: $(HANDOFF_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS)
+	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),( $(call readback_session, \
+	  $(HANDOFF_DIR)/$(TOP)_$(mode).sdc,$(mode),$(corner),$(HANDOFF_READBACK_DIR)/$(mode)_$(corner).tsv) ) & )) wait
+	python3 flow/scripts/handoff_sdc_compare.py --signoff-run $(SIGNOFF_RUN_DIR) --def $(HANDOFF_LAYOUT_DIR)/final.def \
+	  --figures $(HANDOFF_READBACK_FIGURES) --label "$(HANDOFF_READBACK_PARASITICS) parasitics" \
+	  --report $(HANDOFF_REPORT_DIR)/sdc_readback_$(HANDOFF_READBACK_PARASITICS).rpt
+
+# The read-back must fail on two bad inputs: a copy of the sign-off SDC, as
+# release 2.2 delivered it, and the hand-off SDC with the page input's
+# budget moved by 10 ps (tests/cases/handoff_sdc_page_budget.sed). Both are
+# timed in func at the slow corner on sign-off's parasitics, beside the
+# unchanged hand-off SDC, which must pass there.
+HANDOFF_CONTROL_DIR := $(HANDOFF_WORK_DIR)/controls
+HANDOFF_BUDGET_CASE := tests/cases/handoff_sdc_page_budget.sed
+handoff_sdc_controls: HANDOFF_READBACK_PARASITICS = signoff
+handoff_sdc_controls: $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_NETLIST) $(HANDOFF_BUDGET_CASE)
+	@rm -rf $(HANDOFF_CONTROL_DIR) && mkdir -p $(HANDOFF_CONTROL_DIR)/copied $(HANDOFF_CONTROL_DIR)/budget
+	@cp $(SDC_DIR)/func.sdc $(HANDOFF_CONTROL_DIR)/copied/$(TOP)_func.sdc
+	@sed -f $(HANDOFF_BUDGET_CASE) $(HANDOFF_DIR)/$(TOP)_func.sdc > $(HANDOFF_CONTROL_DIR)/budget/$(TOP)_func.sdc
+	@if cmp -s $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_CONTROL_DIR)/budget/$(TOP)_func.sdc; then \
+	  echo "FAIL handoff_sdc_controls: $(HANDOFF_BUDGET_CASE) changed nothing"; exit 1; fi
+	@$(foreach case,base copied budget,( $(call readback_session,$(if $(filter base,$(case)),$(HANDOFF_DIR), \
+	  $(HANDOFF_CONTROL_DIR)/$(case))/$(TOP)_func.sdc,func,slow,$(HANDOFF_CONTROL_DIR)/$(case)/func_slow.tsv) ) & ) wait
+	@failed=; for case in base copied budget; do \
+	  python3 flow/scripts/handoff_sdc_compare.py --signoff-run $(SIGNOFF_RUN_DIR) --def $(HANDOFF_LAYOUT_DIR)/final.def \
+	    --figures $(HANDOFF_CONTROL_DIR)/$$case/func_slow.tsv --label "signoff parasitics, $$case SDC" \
+	    --report $(HANDOFF_CONTROL_DIR)/$$case/report.txt > /dev/null; status=$$?; \
+	  verdict=$$(tail -1 $(HANDOFF_CONTROL_DIR)/$$case/report.txt); \
+	  case $$case in \
+	    base) expected=0; reason="PASS handoff_sdc_readback";; \
+	    copied) expected=1; reason="not plain SDC";; \
+	    budget) expected=1; reason="page_input setup";; \
+	  esac; \
+	  seen=$$(grep -E "$$reason" $(HANDOFF_CONTROL_DIR)/$$case/report.txt | grep -E "FAIL|PASS" | head -1); \
+	  if [ $$status -ne $$expected ] || [ -z "$$seen" ]; then failed="$$failed $$case"; fi; \
+	  echo "$$case: exit $$status, $$verdict"; [ -n "$$seen" ] && echo "  $$seen"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL handoff_sdc_controls:$$failed"; exit 1; fi; \
+	echo "PASS handoff_sdc_controls: the unchanged SDC passes, the copied SDC and the moved budget fail"
+
 # Check
 # Each view is read back: the models against the layout's own timing at
 # their corner, every SPEF for annotation, the abstract against the routed
 # pins and layers, the GDS for its top cell and the netlist for its ports.
 # Every part runs, and the check fails at the end if any part failed.
 HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff_readback_$(corner)) handoff_gds handoff_views_check \
-  handoff_bumps
+  handoff_bumps handoff_sdc_readback
 
 .PHONY: handoff_views_check handoff_gds handoff_bumps $(filter handoff_readback_%,$(HANDOFF_CHECKS))
 
@@ -156,18 +253,27 @@ handoff: handoff_views
 # The views against those of an earlier release, built by make handoff from
 # its commit: outline, pins, pin order, abstract, bump list and every arc of
 # both timing models. The tile must be the same, and an arc must stay within
-# 5 ps of the earlier release at both corners unless HANDOFF_CHANGED_ARCS
-# names a file that lists it with its cause, one arc a line as "pin
-# related-pin timing-type cause" (patterns with * and ?). The file of
-# release 2.0 lists the arcs that the 1 GHz grade moves against release 1.2.
+# HANDOFF_ARC_LIMIT (5 ps) of the earlier release at both corners unless
+# HANDOFF_CHANGED_ARCS names a file that lists it with its cause, one arc a
+# line as "pin related-pin timing-type cause" (patterns with * and ?). The
+# file of release 2.2 lists the arcs that the gated base moves against
+# release 2.1. Every view file is also compared byte for byte, and those
+# named in HANDOFF_SAME_FILES must be equal. For a release of new views on
+# the same layout, give HANDOFF_CHANGED_ARCS= HANDOFF_ARC_LIMIT=0
+# HANDOFF_SAME_FILES="$(HANDOFF_LAYOUT_VIEWS)".
 HANDOFF_REFERENCE ?=
 HANDOFF_CHANGED_ARCS ?= flow/handoff_changed_arcs.txt
+HANDOFF_ARC_LIMIT ?= 5
+HANDOFF_SAME_FILES ?=
+HANDOFF_LAYOUT_VIEWS := $(notdir $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SPEFS) \
+  $(HANDOFF_MODELS) $(HANDOFF_BUMPS))
 .PHONY: handoff_compare
 handoff_compare: $(HANDOFF_FILES)
 	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff_compare: set HANDOFF_REFERENCE to the earlier views"; exit 1; }
 	python3 flow/scripts/handoff_compare.py $(HANDOFF_REFERENCE) $(HANDOFF_DIR) --top $(TOP) --same-tile \
-	  --models "$(HANDOFF_MODEL_CORNERS)" --report $(HANDOFF_REPORT_DIR)/compare.rpt \
-	  $(if $(HANDOFF_CHANGED_ARCS),--changed $(HANDOFF_CHANGED_ARCS))
+	  --models "$(HANDOFF_MODEL_CORNERS)" --report $(HANDOFF_REPORT_DIR)/compare.rpt --limit-ps $(HANDOFF_ARC_LIMIT) \
+	  $(if $(HANDOFF_CHANGED_ARCS),--changed $(HANDOFF_CHANGED_ARCS)) \
+	  $(if $(strip $(HANDOFF_SAME_FILES)),--same-files $(HANDOFF_SAME_FILES))
 
 # Port groups of the models against the earlier release's, at the ports' own
 # loads and slews, for the integration notes

@@ -2,8 +2,10 @@
 """Hand-off views of the final layout against those of an earlier release."""
 
 import argparse
+import filecmp
 import fnmatch
 import itertools
+import os
 import pathlib
 import re
 import sys
@@ -341,6 +343,30 @@ def table_lines(rows):
     return ["  " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
 
 
+def gds_same_but_dates(first, second):
+    """Two GDS files equal record by record once the dates of the library and its structures are cleared."""
+    a, b = bytearray(first.read_bytes()), bytearray(second.read_bytes())
+    if len(a) != len(b):
+        return False
+    for data in (a, b):
+        at = 0
+        while at + 4 <= len(data):
+            length = int.from_bytes(data[at:at + 2], "big")
+            if length < 4:
+                break
+            if data[at + 2] in (0x01, 0x05):
+                data[at + 4:at + length] = bytes(length - 4)
+            at += length
+    return a == b
+
+
+def shown(path):
+    """A path inside the checkout relative to it; one outside by its own name only."""
+    text = os.path.abspath(path)
+    here = os.getcwd() + os.sep
+    return text[len(here):] if text.startswith(here) else f"{os.path.basename(text)} (outside the checkout)"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", type=pathlib.Path)
@@ -355,9 +381,11 @@ def main():
                         help="fail on any change of the abstract's pins, size or pin order, the DEF's pins or the bumps")
     parser.add_argument("--limit-ps", type=float, default=5.0,
                         help="largest change of any other arc at any corner (default 5)")
+    parser.add_argument("--same-files", nargs="*", default=[],
+                        help="views that must be byte for byte those of the reference")
     args = parser.parse_args()
 
-    lines = [f"reference {args.reference}", f"current   {args.current}"]
+    lines = [f"reference {shown(args.reference)}", f"current   {shown(args.current)}"]
     summary = list(lines)
     report = list(lines)
     faults = []
@@ -371,7 +399,7 @@ def main():
         reference = args.reference / name
         current = args.current / name
         missing = [path for path in (reference, current) if not path.is_file()]
-        faults.extend(f"{path} missing" for path in missing)
+        faults.extend(f"{shown(path)} missing" for path in missing)
         return (reference, current) if not missing else (None, None)
 
     def order(old, new):
@@ -387,7 +415,7 @@ def main():
             changed, errors = read_changed(args.changed)
             faults.extend(errors)
         else:
-            faults.append(f"{args.changed} missing")
+            faults.append(f"{shown(args.changed)} missing")
 
     # Abstract
     reference, current = view(f"{args.top}.lef")
@@ -514,15 +542,38 @@ def main():
         for name in attribute_changes:
             report.append(f"  attributes of {name}: {old_attributes.get(name)} -> {new_attributes.get(name)}")
 
+    # Every view file, byte for byte
+    names = sorted({path.name for folder in (args.reference, args.current) if folder.is_dir()
+                    for path in folder.iterdir() if path.is_file()})
+    same, differ, alone, dated = [], [], [], []
+    for name in names:
+        reference, current = args.reference / name, args.current / name
+        if not reference.is_file() or not current.is_file():
+            alone.append(name)
+        elif filecmp.cmp(reference, current, shallow=False):
+            same.append(name)
+        elif name.endswith(".gds") and gds_same_but_dates(reference, current):
+            same.append(name)
+            dated.append(name)
+        else:
+            differ.append(name)
+    note(f"files: {len(same)} byte for byte the same, {len(differ)} differ"
+         f"{': ' + ' '.join(differ) if differ else ''}, {len(alone)} in one folder only"
+         f"{': ' + ' '.join(alone) if alone else ''}"
+         f"{'; ' + ' '.join(dated) + ' counted the same, differing only in the dates of its library and structure headers' if dated else ''}")
+    for name in args.same_files:
+        if name not in same:
+            faults.append(f"{name} is not byte for byte the reference's")
+
     for number, patterns, text in changed:
         if models_read == len(args.models.split()) and not matches[number]:
-            faults.append(f"{args.changed}:{number}: matches no arc: {' '.join(patterns).replace('[[]', '[')}")
+            faults.append(f"{shown(args.changed)}:{number}: matches no arc: {' '.join(patterns).replace('[[]', '[')}")
 
     args.report.parent.mkdir(parents=True, exist_ok=True)
     if faults or offences:
-        verdict = f"FAIL handoff_compare: {offences} arcs failed, {len(faults)} other faults, report in {args.report}"
+        verdict = f"FAIL handoff_compare: {offences} arcs failed, {len(faults)} other faults, report in {shown(args.report)}"
     else:
-        verdict = f"PASS handoff_compare: report in {args.report}"
+        verdict = f"PASS handoff_compare: report in {shown(args.report)}"
     failures = [f"FAIL {fault}" for fault in faults]
     args.report.write_text("\n".join(report + failures + [verdict]) + "\n")
     print("\n".join(summary + failures + [verdict]))

@@ -80,6 +80,23 @@ wait with ``apb_pready`` low until ``clk`` runs. In scan shift one 100 MHz
 clock drives both ``clk`` and ``pclk``.
 
 
+Release 2.2.1
+=============
+
+Release 2.2.1 hands over release 2.2's layout with constraints that a
+timer at the level above can read as they stand. The SDC files of 2.2 were
+copies of the flow's own constraints: they sourced the sign-off command's
+helper by an absolute path, set every port delay through its
+``at_mean_arrival`` and propagated the clocks only under a flow variable,
+so no other timer could load them. The 2.2.1 files hold SDC commands only,
+and their port delays name the register clock pin that they count from
+(see Hand-off constraints below). The database, DEF, GDS, netlist,
+abstract, parasitics, timing models and bumps are those of 2.2, byte for
+byte (the GDS apart from the dates in its headers), and so is every arc of
+the models (``make handoff_compare`` against 2.2's views built from its
+commit, run r30). The ID stays 0x4C5A_0002.
+
+
 Release 2.2
 ===========
 
@@ -202,9 +219,11 @@ specification, Clocks of the register port).
 Timing at the tile
 ==================
 
-The timing views leave out the bounds between ``core_clk`` and ``apb_clk``
-(one core period as a maximum delay, and no hold check) and the maximum
-delay of the resets. The tile's constraints must apply them. The block keeps
+The timing models leave out the bounds between ``core_clk`` and
+``apb_clk`` (one core period as a maximum delay, and no hold check) and the
+maximum delay of the resets, so the tile's constraints must apply them when
+it times the block by its models. The hand-off SDC carries them for a flat
+check. The block keeps
 +8.3 ps of hold slack at FF in ``func`` and in ``shift`` at sign-off, on a
 scan path from a price lane into a table entry (release 2.1: +9.0 ps on a
 scan input inside the history). Its repair aims at 10 ps by the flow's own
@@ -266,6 +285,90 @@ since the DMA is far away, and the block keeps the 370 ps that remain after
 the 30 ps uncertainty for its input and output paths (481 ps at the
 1.111 ns of releases 1.x). ``rst_n`` has no budget
 because it is asynchronous.
+
+
+Hand-off constraints
+====================
+
+``hyrrokkin_lz_func.sdc`` and ``hyrrokkin_lz_shift.sdc`` hold SDC commands
+only, in ps and fF (``set_units``), with the clocks propagated and on-chip
+variation analysis (``set_operating_conditions``), as sign-off times them.
+Names are those of the block's own netlist, so the level above reads each
+file in the scope of the block instance. Each file's first line names the
+script that wrote it, ``flow/scripts/handoff_sdc.tcl``, which takes the
+constraints of ``constraints/`` and resolves every reference in them on
+the final layout. Every case analysis, driver, load, derate, exception and
+bound of the sign-off constraints is kept with its written reason.
+
+Each port delay counts from the clock arrival at one register clock pin,
+given with ``-reference_pin``: a ``-max`` delay from the pin's late
+arrival, a ``-min`` delay from its early one, with no reconvergence credit
+between that pin and the path. This is how sign-off's timer reads it, and
+the budgets of the table above count from that arrival. A timer that takes
+the reference arrival from the capture side of the check, with
+reconvergence credit, reads every output group 14 to 31 ps lower, setup
+and hold alike (``s_axis_tready`` setup at SS: 97.6 ps against sign-off's
+127.6 ps), and must be told to read the reference as sign-off does.
+
+Sign-off counts at each corner from the register nearest the mean arrival
+of its clock there, a different one at each corner. The hand-off files name
+one register per clock, the one whose early and late arrivals stay nearest
+to those of sign-off's registers at all three corners, on sign-off's
+parasitics. The last column is the largest gap, early or late, at any
+corner:
+
+========= ============ ================================================= ===========
+Mode      Clock        Reference pin                                     Largest gap
+========= ============ ================================================= ===========
+``func``  ``core_clk`` ``u_price_engine.window[696]$_DFF_P_/CLK``        1.61 ps
+``func``  ``apb_clk``  ``u_apb_regs.read_data[17]$_DFFE_PP_/CLK``        0.04 ps
+``shift`` ``scan_clk`` ``u_match_collect.desc_len[1][1]$_DFFE_PP_/CLK``  2.27 ps
+========= ============ ================================================= ===========
+
+In ``shift`` only registers below no clock gate are taken, because a timer
+that reads the kit's clock gate with ``scan_en`` held at 1 stops the clock
+at the gate. Each file lists the pin's arrivals and those of sign-off's
+register at every corner.
+
+The level above must keep these bounds of the files: a maximum delay of one
+core period (1,000 ps) without clock latency on every path between
+``core_clk`` and ``apb_clk``, both ways, and from ``rst_n`` and
+``presetn``, with no hold check on any of them; in ``shift``, no check on
+the functional outputs, and no hold check from the bridge's held and
+request registers to the D pins across the bridge. None of these may be
+widened into a clock group or a full false path.
+
+``make handoff`` reads the files back in the timer that sign-off runs, on
+the delivered netlist and parasitics, with only the kit's and the macros'
+libraries loaded and the SDC read by an interpreter that knows only SDC
+commands, and compares the setup and hold WNS and each port group's worst
+slack with sign-off's run on the same layout, at 2 ps. It does not pass
+(run r29):
+
+* On the delivered parasitics, 43 of 120 figures differ by more than 2 ps,
+  from -15.2 ps (APB inputs, ``shift`` setup at SS) to +35.4 ps. The
+  delivered SPEF, kept from release 2.2, come from the flow's own
+  extraction, and sign-off extracts afresh with the kit's via resistances
+  set; the two differ (an APB port net carries about 40 ohm more in the
+  delivered file). On the delivered files the core
+  clock reaches its registers 9.0 ps later at SS (mean 300.4 ps against
+  291.4 ps). In ``func`` the differences run from -10.6 to +5.4 ps, and
+  setup WNS reads lower than sign-off's at every corner (-2.0, -3.6 and
+  -5.4 ps at SS, TT and FF), so a flat check on these SPEF is pessimistic
+  for setup; the ``scan_out`` hold group reads up to 5.4 ps higher.
+* In ``shift``, the kit's clock gate view has its clock arc conditional on
+  the enables, and with ``scan_en`` held at 1 this timer passes no edge
+  through the gate, so the 8,362 registers below the gates go untimed: it
+  checks 7,227 endpoints where sign-off, which takes the arc whatever the
+  enables hold, checks 25,694. The hold WNS reads +27.2 ps at SS against
+  sign-off's +20.9 ps, and scan output setup up to 35.4 ps higher, so a
+  check of ``shift`` with that view is optimistic. The level above must
+  time ``shift`` with the gate's clock arc unconditional, as sign-off
+  does.
+
+On sign-off's own parasitics (``HANDOFF_READBACK_PARASITICS=signoff``)
+every ``func`` figure stays within 1.57 ps of sign-off, and ``shift`` fails
+only as above.
 
 
 Power
@@ -349,7 +452,8 @@ LEF                  abstract for the engine tile, signal pins on M4 and M5,
                      supply pins on the M7 straps, M1 to M7 blocked over the
                      die
 netlist              Verilog netlist with scan chains stitched
-SDC                  constraints of the ``func`` and ``shift`` modes
+SDC                  constraints of the ``func`` and ``shift`` modes,
+                     plain SDC (see Hand-off constraints)
 SPEF                 parasitics at the slow, typical and fast corners
 Liberty              timing models of ``func`` at the slow and fast corners
 platform script      ``platform/make_platform.tcl``, which derives the
@@ -373,8 +477,7 @@ bounds between ``core_clk`` and ``apb_clk`` (the one-core-period maximum
 delay and the hold false paths) and the maximum delay of the resets, which
 the level above must apply itself. Their delay arcs (clock to output, port to
 port and the clock tree) carry no derate, so the tile applies its own to them
-as to any cell. The SDC copies source the sign-off command's helper for
-``at_mean_arrival``.
+as to any cell.
 
 The SRAM macros have typical-only Liberty views, so every timing figure
 through them is an estimate. The drop is judged at the power of the

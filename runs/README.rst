@@ -317,3 +317,15 @@ each run is in the file named in the first column.
      - 0
      - as r26
      - as r26
+   * - `r29_handoff_sdc.rst <r29_handoff_sdc.rst>`_
+     - 1e03d60, 5fcdf71
+     - hand-off SDC of plain commands on r26's layout; read-back fails,
+       43 of 120 figures over 2 ps on the delivered SPEF, ``func`` within
+       1.57 ps on sign-off's
+     - as r26
+     - as r26
+     - as r26
+     - as r26
+     - as r26
+     - as r26
+     - as r26

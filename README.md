@@ -21,6 +21,36 @@ east, with the choices and the trace at the east edge. The 52 spare groups
 are the small green squares on a grid, in the channels between the macros
 too.
 
+**Release 2.2.1 hands over release 2.2's layout with constraints that a
+timer at the level above reads as they stand.** The layout, netlist,
+abstract, parasitics, timing models and GDS are those of 2.2, and the
+figures below are still those of its sign-off, run r26. `make signoff` on a
+fresh clone rebuilds that layout byte for byte and gives `SIGNOFF PASS`
+(run r30). What 2.2.1 changes:
+
+- the SDC of each mode is written by `flow/scripts/handoff_sdc.tcl` from
+  the sign-off constraints on the final layout: SDC commands only, units
+  and on-chip-variation analysis stated, clocks propagated, and every port
+  delay counted from a named register clock pin in place of the sign-off
+  command's helper, with every exception and bound kept with its reason;
+- `make handoff` reads that SDC back in the timer that sign-off runs, on
+  the delivered netlist and parasitics, and compares the setup and hold WNS
+  and each port group's worst slack with sign-off's at 2 ps; `make
+  handoff_sdc_controls` sees it fail on 2.2's copied SDC and on a budget
+  moved by 10 ps;
+- `make handoff_compare` compares every view file byte for byte; against
+  2.2's views only the two SDC files differ;
+- scripts print paths relative to the checkout, and no run record names a
+  folder of this machine.
+
+The read-back does not pass: on the delivered parasitics 43 of 120 figures
+differ from sign-off by more than 2 ps, because 2.2's SPEF come from the
+flow's extraction, not sign-off's, and in `shift` because the kit's clock
+gate view stops the clock at every gate in the sign-off timer (run r29,
+`signoff/pending`). On sign-off's own parasitics every `func` figure stays
+within 1.6 ps. The integration notes say how the level above must read the
+files.
+
 **Release 2.2 is a new base of the same tile that gates every SRAM clock,
 and carries release 2.1's register set in its RTL.** `make signoff` at
 commit cb29208 (run r26) gave `SIGNOFF PASS hyrrokkin_lz: 28 passed` at
@@ -52,9 +82,10 @@ Release 2.2 changes, against 2.1:
   (`flow/handoff_changed_arcs.txt`, `make handoff_ports`), and the static
   drop falls to 1.56% / 1.60%.
 
-Release 2.1 (8061615), 2.0 (9b61d22) and the releases before it, 1.0
-(e8c8d0f), 1.1 (712fcf0) and 1.2 (5b8a4ef), stay buildable from their
-commits. Nothing stands in `signoff/pending`.
+Release 2.2 (4fcd64c), 2.1 (8061615), 2.0 (9b61d22) and the releases
+before them, 1.0 (e8c8d0f), 1.1 (712fcf0) and 1.2 (5b8a4ef), stay buildable
+from their commits. `signoff/pending` holds one row of the project's own,
+the hand-off SDC read-back.
 
 ## Targets
 
@@ -93,13 +124,29 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Closed and open
 
-Closed in release 2.2 (r24 to r28): the power breakdown of 2.1 and the
-plan derived from it, the gated SRAM clocks with their assertions and
-controls, the register set of 2.1 in the RTL, the tree step and clock
-report for the gates, the new base signed off in the same tile with the
-power goal met, and CI without the ECO.
+Closed in release 2.2.1 (r29, r30): hand-off SDC of plain commands with
+named reference pins, its read-back and controls, the byte-for-byte view
+compare, and paths relative to the checkout. Closed in release 2.2 (r24 to
+r28): the power breakdown of 2.1 and the plan derived from it, the gated
+SRAM clocks with their assertions and controls, the register set of 2.1 in
+the RTL, the tree step and clock report for the gates, the new base signed
+off in the same tile with the power goal met, and CI without the ECO.
 
 Open and weak points:
+
+- The hand-off SDC read-back fails (`signoff/pending`, r29). The delivered
+  SPEF, kept from 2.2, come from the flow's own extraction, not sign-off's,
+  which sets the kit's via resistances first; on them the core clock
+  arrives 9.0 ps later at SS than on sign-off's extraction, and the figures
+  differ by -15.2 to +35.4 ps. A new extraction would change the SPEF and the
+  timing models, which this release keeps. In `shift`, the kit's clock gate
+  view lets the sign-off timer pass no edge through a gate whose test
+  enable is held, so it times 7,227 of sign-off's 25,694 endpoints.
+- The hand-off SDC names one reference pin a clock for every corner, where
+  sign-off counts from a register of each corner; the gap is 1.61 ps at
+  most in `func` and 2.27 ps in `shift`. A timer that reads a
+  `-reference_pin` from the capture side with reconvergence credit reads
+  the output groups 14 to 31 ps lower than sign-off.
 
 - Setup keeps +35.4 ps, on the output path from the last `pclk` flop of
   scan chain 2 to `scan_out[2]` in `func`, and hold +8.3 ps at FF; the flow
@@ -143,9 +190,9 @@ Open and weak points:
 | `macros/` | simulation models of the five SRAM macro types |
 | `model/` | bit-exact reference model used by the testbench |
 | `tb/` | self-checking top-level testbench (the locked bench) |
-| `tests/` | testbenches of the own checks (four-state reset run, scan shift), the mutant proofs, the bridge proof, and the patches of the controls (bridge, SRAM gates and captures) and of the 1 GHz `clock_ratio` run |
+| `tests/` | testbenches of the own checks (four-state reset run, scan shift), the mutant proofs, the bridge proof, the patches of the controls (bridge, SRAM gates and captures) and of the 1 GHz `clock_ratio` run, and the moved budget of the hand-off SDC control |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | seven-layer platform script, layout stages, spare cells, the timing ECO stage, pin table, own checks, power breakdown, DRC draws, hand-off views |
+| `flow/` | seven-layer platform script, layout stages, spare cells, the timing ECO stage, pin table, own checks, power breakdown, DRC draws, hand-off views and SDC |
 | `tools/` | everything that names the tools: commands, synthesis script, versions |
 | `signoff/` | sign-off configuration, locked targets, power sources |
 | `runs/` | table of runs, a record of each run that decided something, sign-off figures |
@@ -154,8 +201,9 @@ Open and weak points:
 
 The flow needs the ASAP7 kit with OpenROAD-flow-scripts' platform
 (`$FLOW_HOME`, `$PDK_ROOT`), OpenROAD, KLayout with its Python module,
-Verilator, Yosys with ABC, sby, GNU make, patch, Python 3 and ImageMagick
-(for the pictures), the synthesis, layout, simulation and equivalence tools
+Verilator, Yosys with ABC, sby, OpenSTA's `sta` (for the hand-off SDC
+read-back), GNU make, patch, Python 3 and ImageMagick (for the pictures),
+the synthesis, layout, simulation and equivalence tools
 that [tools/README.rst](tools/README.rst) names, and the `signoff` command,
 which is the project's sign-off: only its `SIGNOFF PASS` counts as signed
 off.
@@ -201,15 +249,19 @@ final layout. `make path_classes CLASS_STAGE=9_route_global` reports the
 worst setup path of each path class on a stage's database. `make drc_seeds
 DRC_SEEDS="2 3"` runs further draws of sign-off's DRC, and `make
 drc_windows` counts the windows that the sign-off run and the draws checked.
-`make handoff`, after `make signoff`, builds the views into `build/handoff/`
-and reads each one back against the layout in about a minute (see
-[doc/integration.rst](doc/integration.rst)). `make handoff_compare
-HANDOFF_REFERENCE=DIR` compares them with an earlier release's, built by
+`make handoff`, after `make signoff`, builds the views into `build/handoff/`,
+writes the hand-off SDC from sign-off's run on the same layout, and reads
+each view back in about two minutes (see
+[doc/integration.rst](doc/integration.rst)); `HANDOFF_READBACK_PARASITICS=signoff
+make handoff_sdc_readback` reads the SDC back on sign-off's extraction, and
+`make handoff_sdc_controls` runs its two failing inputs. `make handoff_compare
+HANDOFF_REFERENCE=DIR` compares the views with an earlier release's, built by
 `make handoff` (or `make eco_handoff` for release 2.1) from its commit: it
 fails on any change of the outline, pins, pin order or bumps, and on an arc
-that moves by more than 5 ps at either corner unless
-`flow/handoff_changed_arcs.txt` lists it with its cause, and reports every
-arc with its change. `make handoff_ports HANDOFF_REFERENCE=DIR` gives the
+that moves by more than `HANDOFF_ARC_LIMIT` (5 ps) at either corner unless
+`flow/handoff_changed_arcs.txt` lists it with its cause, reports every arc
+with its change, and compares every view file byte for byte (those named in
+`HANDOFF_SAME_FILES` must be equal). `make handoff_ports HANDOFF_REFERENCE=DIR` gives the
 port groups of both at the ports' own loads. Other targets: `make place`,
 `make route` (the layout to its GDS and pictures), `make clean`. `build/`
 holds every result and is never committed.

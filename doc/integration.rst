@@ -348,9 +348,10 @@ slack with sign-off's run on the same layout, at 2 ps. It does not pass
 * On the delivered parasitics, 43 of 120 figures differ by more than 2 ps,
   from -15.2 ps (APB inputs, ``shift`` setup at SS) to +35.4 ps. The
   delivered SPEF, kept from release 2.2, come from the flow's own
-  extraction, and sign-off extracts afresh with the kit's via resistances
-  set; the two differ (an APB port net carries about 40 ohm more in the
-  delivered file). On the delivered files the core
+  extraction, and sign-off extracts afresh in its own tool with the kit's
+  via resistances set; the two differ (an APB port net carries about 40 ohm
+  and 28% more capacitance in the delivered file). On the delivered files
+  the core
   clock reaches its registers 9.0 ps later at SS (mean 300.4 ps against
   291.4 ps). In ``func`` the differences run from -10.6 to +5.4 ps, and
   setup WNS reads lower than sign-off's at every corner (-2.0, -3.6 and

@@ -60,13 +60,16 @@ and the read-back of the delivered netlist and SPEF failed::
    FAIL handoff_sdc_readback: 43 figures differ by more than 2 ps, 0 other faults
 
 The delivered SPEF are 2.2's, from the flow's own extraction of the final
-database, whose vias carry no resistance of their own. Sign-off extracts
-afresh after setting the kit's via resistances (17.2 ohm on V1 to V3, 11.8
-on V4 and V5, 8.2 on V6), and the two extractions differ more than those
-figures alone explain: an APB port net carries 6 resistors, about 40 ohm
-more and 28% more capacitance in the delivered file than in
-sign-off's. Where the difference comes from was not traced further. On
-the delivered files the core clock's registers see their
+database, whose vias carry no resistance of their own; a new extraction in
+the same way is byte for byte the delivered file. Sign-off extracts afresh
+in its own tool after setting the kit's via resistances (17.2 ohm on V1 to
+V3, 11.8 on V4 and V5, 8.2 on V6). An APB port net carries 6 resistors,
+about 40 ohm and 28% more capacitance in the delivered file than in
+sign-off's. With the via resistances set, the router's extraction matches
+sign-off's resistance within 2.4 ohm on the nets sampled but keeps the
+higher capacitance (5 to 28% on the port nets sampled), and the read-back
+of ``func`` at SS on it still has 7 figures over 2 ps (-9.0 to +5.1 ps), so
+both the via resistances and the extractor differ. On the delivered files the core clock's registers see their
 clock 9.0 ps later at SS (mean 300.44 ps against 291.44 ps on sign-off's
 extraction, both measured by ``handoff_latency.tcl``), and ``func`` figures
 move by -10.6 to +5.4 ps. In ``shift``, with ``scan_en`` held at 1 by case

@@ -136,9 +136,10 @@ Open and weak points:
 
 - The hand-off SDC read-back fails (`signoff/pending`, r29). The delivered
   SPEF, kept from 2.2, come from the flow's own extraction, not sign-off's,
-  which sets the kit's via resistances first; on them the core clock
-  arrives 9.0 ps later at SS than on sign-off's extraction, and the figures
-  differ by -15.2 to +35.4 ps. A new extraction would change the SPEF and the
+  which runs in another tool and sets the kit's via resistances first; on
+  them the core clock arrives 9.0 ps later at SS than on sign-off's
+  extraction, and the figures differ by -15.2 to +35.4 ps. Setting the via
+  resistances alone leaves 7 `func` figures at SS over 2 ps (r29). A new extraction would change the SPEF and the
   timing models, which this release keeps. In `shift`, the kit's clock gate
   view lets the sign-off timer pass no edge through a gate whose test
   enable is held, so it times 7,227 of sign-off's 25,694 endpoints.

@@ -164,11 +164,13 @@ CI_PARTS := ci_function mutant_proofs bridge_proof clock_ratio_1ghz gate_control
 .PHONY: $(CI_PARTS)
 
 ci_function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
+	@echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(patsubst $(CURDIR)/%,%,$(CI_DIR))/function"
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
 
 ci_layout: check_targets
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=6_place_detail
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place_detail.def -j $(THREADS) --out $(CI_DIR)/early
+	@echo "$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(patsubst $(CURDIR)/%,%,$(LAYOUT_DIR))/6_place_detail.def -j $(THREADS) --out $(patsubst $(CURDIR)/%,%,$(CI_DIR))/early"
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(LAYOUT_DIR)/6_place_detail.def -j $(THREADS) --out $(CI_DIR)/early
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
@@ -182,12 +184,13 @@ SIGNOFF_THREADS ?= 8
 SIGNOFF_ARGS ?=
 
 signoff: route
-	$(MAKE) equiv EQUIV_STAGE=final
-	$(MAKE) signoff_checks
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=final
+	$(MAKE) --no-print-directory signoff_checks
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 clean:
-	rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIV_DIR) \
+	@echo "remove the results under $(patsubst $(CURDIR)/%,%,$(BUILD))"
+	@rm -rf $(PLATFORM_DIR) $(SYNTH_DIR) $(LAYOUT_DIR) $(REPORT_DIR) $(LOG_DIR) $(STAMP_DIR) $(EQUIV_DIR) \
 	  $(BUILD)/$(TOP).png $(BUILD)/$(TOP)_floorplan.png $(BUILD)/handoff $(BUILD)/handoff_work \
 	  $(MUTANT_PROOF_DIR) $(BRIDGE_PROOF_DIR)
 

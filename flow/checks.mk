@@ -70,7 +70,8 @@ power_sources:
 
 # The list of points is committed, and written again after a new grid
 power_sources_file:
-	$(CHECK_PYTHON) flow/checks/power_sources.py write $(FINAL_DEF) flow/settings.tcl -o $(POWER_SOURCES)
+	@echo "write $(POWER_SOURCES) from $(patsubst $(CURDIR)/%,%,$(FINAL_DEF))"
+	@$(CHECK_PYTHON) flow/checks/power_sources.py write $(FINAL_DEF) flow/settings.tcl -o $(POWER_SOURCES)
 
 # Control outputs after reset, in four states
 xprop_sim:
@@ -164,5 +165,5 @@ POWER_REPORT ?= $(REPORT_DIR)/power_breakdown.rpt
 .PHONY: power_breakdown
 power_breakdown:
 	@mkdir -p $(REPORT_DIR)
-	python3 flow/scripts/power_breakdown.py $(POWER_RUN) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
+	@python3 flow/scripts/power_breakdown.py $(POWER_RUN) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
 	  --limits signoff/$(TOP).limits.toml --report $(POWER_REPORT)

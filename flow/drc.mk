@@ -24,5 +24,5 @@ drc_seeds: $(GDS_FILE)
 
 drc_windows:
 	@mkdir -p $(REPORT_DIR)
-	$(GDS_PYTHON) flow/scripts/drc_windows.py --def $(FINAL_DEF) --runs $(DRC_RUNS) --threads $(THREADS) \
+	@$(GDS_PYTHON) flow/scripts/drc_windows.py --def $(FINAL_DEF) --runs $(DRC_RUNS) --threads $(THREADS) \
 	  --report $(DRC_WINDOW_REPORT)

@@ -15,6 +15,8 @@ HANDOFF_RAILS := VDD VSS
 HANDOFF_PINS := 463
 HANDOFF_RC_RULES := $(KIT_DIR)/rcx_patterns.rules
 SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/$(TOP)
+# A path as the checkout sees it, for the lines that make prints
+shown = $(patsubst $(CURDIR)/%,%,$(1))
 HANDOFF_COMMON := flow/handoff_settings.tcl flow/scripts/handoff_common.tcl $(ROUTE_COMMON) $(FLOW_COMMON)
 
 HANDOFF_DB := $(HANDOFF_DIR)/$(TOP).odb
@@ -40,7 +42,8 @@ HANDOFF_FILES := $(HANDOFF_DB) $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) 
 # Copies of the database, DEF, GDS and netlist
 $(HANDOFF_DIR)/$(TOP).%: $(HANDOFF_LAYOUT_DIR)/final.%
 	@mkdir -p $(@D)
-	cp $< $@
+	@echo "copy $(call shown,$<) to $(call shown,$@)"
+	@cp $< $@
 
 # Hand-off constraints
 # Each mode's SDC is the sign-off SDC with its port delays counted from a
@@ -51,9 +54,9 @@ HANDOFF_SIGNOFF_CHECK := $(HANDOFF_WORK_DIR)/signoff_layout.txt
 
 $(HANDOFF_SIGNOFF_CHECK): $(HANDOFF_LAYOUT_DIR)/final.def $(wildcard $(SIGNOFF_RUN_DIR)/report.json) flow/scripts/handoff_sdc_compare.py
 	@mkdir -p $(@D)
-	python3 flow/scripts/handoff_sdc_compare.py --check-layout --signoff-run $(SIGNOFF_RUN_DIR) \
+	@python3 flow/scripts/handoff_sdc_compare.py --check-layout --signoff-run $(SIGNOFF_RUN_DIR) \
 	  --def $(HANDOFF_LAYOUT_DIR)/final.def > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
-	mv $@.tmp $@
+	@mv $@.tmp $@
 
 define handoff_latency
 $(eval $(call stamp_rule,$(HANDOFF_STAMP)_latency_$(1)_$(2),$(HANDOFF_LAYOUT_DIR)/final.odb \
@@ -71,20 +74,22 @@ define handoff_sdc
 $(HANDOFF_DIR)/$(TOP)_$(1).sdc: $(SDC_DIR)/$(1).sdc flow/scripts/handoff_sdc.tcl flow/handoff_sdc_settings.tcl flow/handoff_settings.tcl flow/settings.tcl \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK_DIR)/latency_$(1)_$(corner).tsv)
 	@mkdir -p $$(@D)
-	tclsh flow/scripts/handoff_sdc.tcl $(SDC_DIR)/$(1).sdc $$@ $(SIGNOFF_RUN_DIR)/timing/$(1) \
+	@tclsh flow/scripts/handoff_sdc.tcl $(SDC_DIR)/$(1).sdc $$@ $(SIGNOFF_RUN_DIR)/timing/$(1) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK_DIR)/latency_$(1)_$(corner).tsv)
 endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(mode))))
 
 $(HANDOFF_PLATFORM): $(PLATFORM_SCRIPT)
 	@mkdir -p $(@D)
-	cp $< $@
+	@echo "copy $(call shown,$<) to $(call shown,$@)"
+	@cp $< $@
 
 # Bump points: the tile's supply bumps must land exactly on these, since the
 # M7 straps under them alternate between the rails every 2.8 um.
 $(HANDOFF_BUMPS): signoff/$(TOP).power.toml
 	@mkdir -p $(@D)
-	cp $< $@
+	@echo "copy $(call shown,$<) to $(call shown,$@)"
+	@cp $< $@
 
 # Abstract and parasitics
 $(eval $(call stamp_rule,$(HANDOFF_STAMP)_views,$(HANDOFF_LAYOUT_DIR)/final.odb flow/scripts/handoff_views.tcl \
@@ -103,10 +108,12 @@ $(HANDOFF_LEF) $(HANDOFF_SPEFS) &: $(STAMP_DIR)/$(HANDOFF_STAMP)_views.hash
 # does, so its copy also counts the port budgets from the clock edge.
 $(HANDOFF_MODEL_SDC): $(SDC_FILE)
 	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	@echo "write $(call shown,$@)"
+	@sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 
 $(HANDOFF_CHECK_SDC): $(HANDOFF_MODEL_SDC)
-	sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $< > $@
+	@echo "write $(call shown,$@)"
+	@sed 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' $< > $@
 
 # One session a corner, each with only its own libraries loaded. Each
 # session waits for the one before, so that no two share the threads.
@@ -171,7 +178,7 @@ readback_session = mkdir -p $(dir $(strip $(4))) && FLOW_DIR=$(FLOW_DIR) HANDOFF
 handoff_sdc_readback: $(HANDOFF_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS)
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),( $(call readback_session, \
 	  $(HANDOFF_DIR)/$(TOP)_$(mode).sdc,$(mode),$(corner),$(HANDOFF_READBACK_DIR)/$(mode)_$(corner).tsv) ) & )) wait
-	python3 flow/scripts/handoff_sdc_compare.py --signoff-run $(SIGNOFF_RUN_DIR) --def $(HANDOFF_LAYOUT_DIR)/final.def \
+	@python3 flow/scripts/handoff_sdc_compare.py --signoff-run $(SIGNOFF_RUN_DIR) --def $(HANDOFF_LAYOUT_DIR)/final.def \
 	  --figures $(HANDOFF_READBACK_FIGURES) --label "$(HANDOFF_READBACK_PARASITICS) parasitics" \
 	  --report $(HANDOFF_REPORT_DIR)/sdc_readback_$(HANDOFF_READBACK_PARASITICS).rpt
 
@@ -270,7 +277,7 @@ HANDOFF_LAYOUT_VIEWS := $(notdir $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST
 .PHONY: handoff_compare
 handoff_compare: $(HANDOFF_FILES)
 	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff_compare: set HANDOFF_REFERENCE to the earlier views"; exit 1; }
-	python3 flow/scripts/handoff_compare.py $(HANDOFF_REFERENCE) $(HANDOFF_DIR) --top $(TOP) --same-tile \
+	@python3 flow/scripts/handoff_compare.py $(HANDOFF_REFERENCE) $(HANDOFF_DIR) --top $(TOP) --same-tile \
 	  --models "$(HANDOFF_MODEL_CORNERS)" --report $(HANDOFF_REPORT_DIR)/compare.rpt --limit-ps $(HANDOFF_ARC_LIMIT) \
 	  $(if $(HANDOFF_CHANGED_ARCS),--changed $(HANDOFF_CHANGED_ARCS)) \
 	  $(if $(strip $(HANDOFF_SAME_FILES)),--same-files $(HANDOFF_SAME_FILES))
@@ -280,5 +287,5 @@ handoff_compare: $(HANDOFF_FILES)
 .PHONY: handoff_ports
 handoff_ports: $(HANDOFF_FILES)
 	@test -n "$(HANDOFF_REFERENCE)" || { echo "handoff_ports: set HANDOFF_REFERENCE to the earlier views"; exit 1; }
-	cd flow/scripts && python3 handoff_ports.py $(abspath $(HANDOFF_REFERENCE)) $(abspath $(HANDOFF_DIR)) --top $(TOP) \
+	@cd flow/scripts && python3 handoff_ports.py $(abspath $(HANDOFF_REFERENCE)) $(abspath $(HANDOFF_DIR)) --top $(TOP) \
 	  --models "$(HANDOFF_MODEL_CORNERS)"

@@ -30,7 +30,8 @@ $(eval $(call stamp_rule,final,$(LAYOUT_DIR)/$(FINAL_STAGE).odb $(FINAL_DB_SCRIP
 
 # final_db DEF ODB
 define final_db
-	python3 flow/scripts/supply_pins_last.py $(1) $(2).def
+	@echo "supply pins last: $(patsubst $(CURDIR)/%,%,$(1))"
+	@python3 flow/scripts/supply_pins_last.py $(1) $(2).def
 	$(call run_stage,final_db,FINAL_DB_DEF=$(2).def FINAL_DB_ODB=$(2) $(LAYOUT) $(FLOW_DIR)/scripts/final_db.tcl)
 	@rm -f $(2).def
 endef
@@ -88,8 +89,9 @@ $(FLOORPLAN_PICTURE): $(LAYOUT_DIR)/final.def flow/scripts/floorplan_picture.tcl
 	@rm -f $@
 	$(call run_stage,floorplan_picture,PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ \
 	  $(FLOORPLAN_PICTURE_TOOL) $(FLOW_DIR)/scripts/floorplan_picture.tcl)
-	@test -s $@ || { echo "floorplan_picture: $@ not written"; exit 1; }
-	$(IMAGE_CONVERT) $@ -colors 64 PNG8:$@
+	@test -s $@ || { echo "floorplan_picture: $(patsubst $(CURDIR)/%,%,$@) not written"; exit 1; }
+	@echo "palette of 64 colours: $(patsubst $(CURDIR)/%,%,$@)"
+	@$(IMAGE_CONVERT) $@ -colors 64 PNG8:$@
 
 floorplan_picture: $(FLOORPLAN_PICTURE)
 

@@ -98,7 +98,9 @@ def main():
             offenders.append(f"{count} shapes on {info.layer}/{info.datatype} ({names}), such as {box} in {cell_name}")
 
     top = layout.top_cells()
-    print(f"{arguments.gds}: {len(top)} top cells, {layout.cells()} cells, "
+    shown = os.path.relpath(arguments.gds) if os.path.abspath(arguments.gds).startswith(os.getcwd() + os.sep) \
+        else os.path.basename(arguments.gds)
+    print(f"{shown}: {len(top)} top cells, {layout.cells()} cells, "
           f"{len(list(layout.layer_indexes()))} layers, {total_shapes} shapes")
     if total_shapes == 0:
         fail("the GDS holds no shape")

@@ -248,4 +248,4 @@ puts $channel [join $plusargs \n]
 puts $channel [join $models \n]
 puts $channel $out_dir/netlist.v
 close $channel
-puts "PASS scan_chains: $scan_chains chains traced, $chained scan flops, files in $out_dir"
+puts "PASS scan_chains: $scan_chains chains traced, $chained scan flops, files in [string map [list [pwd]/ {}] $out_dir]"

@@ -18,7 +18,10 @@ if {[llength $argv] < 4} {
 lassign $argv source_sdc output_sdc signoff_timing
 # Names as the checkout sees them, for the file and the log
 proc shown {path} {
-  string map [list [pwd]/ {}] [file normalize $path]
+  if {[file pathtype $path] ne "absolute"} {
+    return $path
+  }
+  string map [list [pwd]/ {}] $path
 }
 set tables [lrange $argv 3 end]
 

@@ -74,7 +74,7 @@ $(PICTURE): $(LAYOUT_DIR)/final.def flow/scripts/picture.tcl
 	@rm -f $@
 	$(call run_stage,picture,PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_PNG=$@ \
 	  $(PICTURE_TOOL) $(FLOW_DIR)/scripts/picture.tcl)
-	@test -s $@ || { echo "picture: $@ not written"; exit 1; }
+	@test -s $@ || { echo "picture: $(patsubst $(CURDIR)/%,%,$@) not written"; exit 1; }
 
 picture: $(PICTURE)
 

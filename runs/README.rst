@@ -329,3 +329,15 @@ each run is in the file named in the first column.
      - as r26
      - as r26
      - as r26
+   * - `r30_release.rst <r30_release.rst>`_
+     - 278834f
+     - release 2.2.1 from a fresh clone: same layout, SIGNOFF PASS, only
+       the SDC files changed against 2.2's views; read-back fails as r29;
+       release bars PASS in the checkout
+     - +35.4
+     - 0
+     - +8.3
+     - as r26
+     - 0
+     - as r26
+     - as r26

@@ -109,7 +109,13 @@ extraction with three inputs::
 
 The copied SDC is 2.2's; the budget case moves the page input's setup budget
 from 600 to 610 ps (``tests/cases/handoff_sdc_page_budget.sed``), and the
-group moves by exactly 10.00 ps from its base gap of -1.49 ps.
+group moves by exactly 10.00 ps from its base gap of -1.49 ps. Two more
+inputs were read back once by hand, each stopping the read with the
+timer's message: the SDC with its units in ns, and the SDC with one port
+name that matches nothing::
+
+   FAIL handoff_sdc_readback func slow: the SDC read with messages: Warning 345: ... time scale 1e-09 does not match library scale 1e-12.
+   FAIL handoff_sdc_readback func slow: the SDC read with messages: Warning 366: ... port 's_axis_tready_missing' not found.
 
 Compare with 2.2's views
 ------------------------

@@ -13,7 +13,6 @@ HANDOFF_MODEL_CORNERS := slow fast
 HANDOFF_MODES := func shift
 HANDOFF_RAILS := VDD VSS
 HANDOFF_PINS := 463
-HANDOFF_RC_RULES := $(KIT_DIR)/rcx_patterns.rules
 SIGNOFF_RUN_DIR ?= $(BUILD)/signoff/$(TOP)
 # A path as the checkout sees it, for the lines that make prints
 shown = $(patsubst $(CURDIR)/%,%,$(1))
@@ -91,12 +90,25 @@ $(HANDOFF_BUMPS): signoff/$(TOP).power.toml
 	@echo "copy $(call shown,$<) to $(call shown,$@)"
 	@cp $< $@
 
-# Abstract and parasitics
+# Abstract
 $(eval $(call stamp_rule,$(HANDOFF_STAMP)_views,$(HANDOFF_LAYOUT_DIR)/final.odb flow/scripts/handoff_views.tcl \
-  $(HANDOFF_COMMON) $(HANDOFF_RC_RULES),LAYOUT_VERSION HANDOFF_CORNERS))
+  $(HANDOFF_COMMON),LAYOUT_VERSION))
 
-$(HANDOFF_LEF) $(HANDOFF_SPEFS) &: $(STAMP_DIR)/$(HANDOFF_STAMP)_views.hash
+$(HANDOFF_LEF): $(STAMP_DIR)/$(HANDOFF_STAMP)_views.hash
 	$(call run_stage,handoff_views,LAYOUT_DIR=$(HANDOFF_LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) $(LAYOUT) $(FLOW_DIR)/scripts/handoff_views.tcl)
+
+# Parasitics
+# Each corner's SPEF is the extraction that sign-off's run made of this very
+# layout, so the level above times the parasitics that were signed off. The
+# flow's own extraction, which closure used, has no via resistance and more
+# capacitance on some nets. The run must name the final DEF.
+define handoff_spef
+$(HANDOFF_DIR)/$(TOP)_$(1).spef: $(HANDOFF_SIGNOFF_CHECK) $(SIGNOFF_RUN_DIR)/parasitics/$(call signoff_corner,$(1)).spef
+	@mkdir -p $$(@D)
+	@echo "copy sign-off's $(call signoff_corner,$(1)) extraction to $$(call shown,$$@)"
+	@cp $$(word 2,$$^) $$@
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(corner))))
 
 # Constraints of the timing models
 # write_timing_model can count the clock port's driving cell into every arc,
@@ -152,68 +164,150 @@ handoff_views: $(HANDOFF_FILES)
 # Each mode at each corner is timed as the level above would time the tile:
 # the kit's and the macros' libraries, the delivered netlist and parasitics
 # and the hand-off SDC, read by an interpreter that knows only SDC commands.
-# Every figure must stay within 2 ps of sign-off's run on the same layout.
-# HANDOFF_READBACK_PARASITICS=signoff times sign-off's own extraction in
-# place of the delivered one, which sets the SDC apart from the parasitics.
+# Every figure must stay within 2 ps of sign-off's run on the same layout,
+# and every endpoint that sign-off times must be timed.
 # The router's timer counts a -reference_pin from the capture side of the
 # path with reconvergence credit, where sign-off's timer takes the reference
 # pin's arrival on the side of the delay, so the read-back runs in the timer
 # that sign-off runs.
 READBACK_TIMER ?= sta -exit -no_splash
-HANDOFF_READBACK_PARASITICS ?= delivered
-HANDOFF_READBACK_DIR = $(HANDOFF_WORK_DIR)/readback_$(HANDOFF_READBACK_PARASITICS)
-readback_spef = $(if $(filter signoff,$(HANDOFF_READBACK_PARASITICS)),$(SIGNOFF_RUN_DIR)/parasitics/$(call \
-  signoff_corner,$(1)).spef,$(HANDOFF_DIR)/$(TOP)_$(1).spef)
+HANDOFF_READBACK_DIR = $(HANDOFF_WORK_DIR)/readback
 HANDOFF_READBACK_FIGURES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
   $(HANDOFF_READBACK_DIR)/$(mode)_$(corner).tsv))
 
-# One session: $(call readback_session,SDC,MODE,CORNER,FIGURES). A session
-# that stops writes why into its figures, and the comparison fails on it.
+# Clock gate views
+# That timer stops the clock at a kit clock gate whose test enable is held
+# at 1, which leaves every register below a gate untimed in shift. The
+# read-back loads copies of the kit's sequential libraries in which the
+# gate's open arc has no condition, as sign-off reads it.
+# HANDOFF_GATE_VIEW=kit reads the kit's own libraries instead.
+HANDOFF_GATE_VIEW ?= ungated
+HANDOFF_GATE_VIEW_DIR := $(HANDOFF_WORK_DIR)/gate_views
+handoff_gate_views = $(if $(filter ungated,$(HANDOFF_GATE_VIEW)),$(foreach vt,$(SYNTH_VTS), \
+  $(HANDOFF_GATE_VIEW_DIR)/asap7sc7p5t_SEQ_$(vt)_$(call signoff_corner,$(1))_nldm_220123.lib), \
+  $(if $(filter kit,$(HANDOFF_GATE_VIEW)),,$(error HANDOFF_GATE_VIEW is ungated or kit)))
+HANDOFF_GATE_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach vt,$(SYNTH_VTS), \
+  $(HANDOFF_GATE_VIEW_DIR)/asap7sc7p5t_SEQ_$(vt)_$(call signoff_corner,$(corner))_nldm_220123.lib))
+
+$(HANDOFF_GATE_VIEW_DIR)/%.lib: $(LIB_DIR)/%.lib flow/scripts/handoff_gate_view.py
+	@python3 flow/scripts/handoff_gate_view.py $< $@
+
+# One session: $(call readback_session,SDC,MODE,CORNER,FIGURES,SPEF). A
+# session that stops writes why into its figures, and the comparison fails
+# on it.
 readback_session = mkdir -p $(dir $(strip $(4))) && FLOW_DIR=$(FLOW_DIR) HANDOFF_CORNER=$(strip $(3)) \
   HANDOFF_MODE=$(strip $(2)) HANDOFF_SDC=$(strip $(1)) HANDOFF_NETLIST=$(HANDOFF_NETLIST) \
-  HANDOFF_SPEF=$(call readback_spef,$(strip $(3))) HANDOFF_FIGURES=$(strip $(4)) \
+  HANDOFF_SPEF=$(if $(strip $(5)),$(strip $(5)),$(HANDOFF_DIR)/$(TOP)_$(strip $(3)).spef) \
+  HANDOFF_GATE_VIEWS="$(strip $(call handoff_gate_views,$(strip $(3))))" HANDOFF_FIGURES=$(strip $(4)) \
   $(READBACK_TIMER) flow/scripts/handoff_sdc_readback.tcl > $(basename $(strip $(4))).log 2>&1 || true
 
-.PHONY: handoff_sdc_readback handoff_sdc_controls
-handoff_sdc_readback: $(HANDOFF_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS)
+.PHONY: handoff_sdc_readback handoff_sdc_controls handoff_parasitics handoff_parasitics_controls
+handoff_sdc_readback: $(HANDOFF_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_GATE_VIEWS)
 	@$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),( $(call readback_session, \
 	  $(HANDOFF_DIR)/$(TOP)_$(mode).sdc,$(mode),$(corner),$(HANDOFF_READBACK_DIR)/$(mode)_$(corner).tsv) ) & )) wait
 	@python3 flow/scripts/handoff_sdc_compare.py --signoff-run $(SIGNOFF_RUN_DIR) --def $(HANDOFF_LAYOUT_DIR)/final.def \
-	  --figures $(HANDOFF_READBACK_FIGURES) --label "$(HANDOFF_READBACK_PARASITICS) parasitics" \
-	  --report $(HANDOFF_REPORT_DIR)/sdc_readback_$(HANDOFF_READBACK_PARASITICS).rpt
+	  --figures $(HANDOFF_READBACK_FIGURES) --label "delivered parasitics" \
+	  --report $(HANDOFF_REPORT_DIR)/sdc_readback.rpt
 
-# The read-back must fail on two bad inputs: a copy of the sign-off SDC, as
-# release 2.2 delivered it, and the hand-off SDC with the page input's
-# budget moved by 10 ps (tests/cases/handoff_sdc_page_budget.sed). Both are
-# timed in func at the slow corner on sign-off's parasitics, beside the
-# unchanged hand-off SDC, which must pass there.
+# The read-back must fail on three bad inputs: a copy of the sign-off SDC,
+# as release 2.2 delivered it, the hand-off SDC with the page input's budget
+# moved by 10 ps (tests/cases/handoff_sdc_page_budget.sed), both in func at
+# the slow corner, and shift at the slow corner with the kit's own clock
+# gate view. The unchanged hand-off SDC must pass in both cases' mode.
 HANDOFF_CONTROL_DIR := $(HANDOFF_WORK_DIR)/controls
 HANDOFF_BUDGET_CASE := tests/cases/handoff_sdc_page_budget.sed
-handoff_sdc_controls: HANDOFF_READBACK_PARASITICS = signoff
-handoff_sdc_controls: $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_NETLIST) $(HANDOFF_BUDGET_CASE)
+HANDOFF_SDC_CONTROLS := base copied budget shift_base shift_kit_gate
+control_mode = $(if $(filter shift%,$(1)),shift,func)
+control_sdc = $(if $(filter base shift_base shift_kit_gate,$(1)),$(HANDOFF_DIR),$(HANDOFF_CONTROL_DIR)/$(1))/$(TOP)_$(call control_mode,$(1)).sdc
+handoff_sdc_controls: $(HANDOFF_SDCS) $(HANDOFF_NETLIST) $(HANDOFF_SPEFS) $(HANDOFF_GATE_VIEWS) $(HANDOFF_BUDGET_CASE)
 	@rm -rf $(HANDOFF_CONTROL_DIR) && mkdir -p $(HANDOFF_CONTROL_DIR)/copied $(HANDOFF_CONTROL_DIR)/budget
 	@cp $(SDC_DIR)/func.sdc $(HANDOFF_CONTROL_DIR)/copied/$(TOP)_func.sdc
 	@sed -f $(HANDOFF_BUDGET_CASE) $(HANDOFF_DIR)/$(TOP)_func.sdc > $(HANDOFF_CONTROL_DIR)/budget/$(TOP)_func.sdc
 	@if cmp -s $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_CONTROL_DIR)/budget/$(TOP)_func.sdc; then \
 	  echo "FAIL handoff_sdc_controls: $(HANDOFF_BUDGET_CASE) changed nothing"; exit 1; fi
-	@$(foreach case,base copied budget,( $(call readback_session,$(if $(filter base,$(case)),$(HANDOFF_DIR), \
-	  $(HANDOFF_CONTROL_DIR)/$(case))/$(TOP)_func.sdc,func,slow,$(HANDOFF_CONTROL_DIR)/$(case)/func_slow.tsv) ) & ) wait
-	@failed=; for case in base copied budget; do \
+	@$(foreach case,$(HANDOFF_SDC_CONTROLS),( $(if $(filter shift_kit_gate,$(case)),$(MAKE) --no-print-directory \
+	  HANDOFF_GATE_VIEW=kit handoff_control_session CONTROL_CASE=$(case),$(call readback_session,$(call control_sdc,$(case)), \
+	  $(call control_mode,$(case)),slow,$(HANDOFF_CONTROL_DIR)/$(case)/$(call control_mode,$(case))_slow.tsv)) ) & ) wait
+	@failed=; for case in $(HANDOFF_SDC_CONTROLS); do \
+	  mode=$$(case $$case in shift*) echo shift;; *) echo func;; esac); \
 	  python3 flow/scripts/handoff_sdc_compare.py --signoff-run $(SIGNOFF_RUN_DIR) --def $(HANDOFF_LAYOUT_DIR)/final.def \
-	    --figures $(HANDOFF_CONTROL_DIR)/$$case/func_slow.tsv --label "signoff parasitics, $$case SDC" \
+	    --figures $(HANDOFF_CONTROL_DIR)/$$case/$${mode}_slow.tsv --label "delivered parasitics, $$case" \
 	    --report $(HANDOFF_CONTROL_DIR)/$$case/report.txt > /dev/null; status=$$?; \
 	  verdict=$$(tail -1 $(HANDOFF_CONTROL_DIR)/$$case/report.txt); \
 	  case $$case in \
-	    base) expected=0; reason="PASS handoff_sdc_readback";; \
+	    base|shift_base) expected=0; reason="PASS handoff_sdc_readback";; \
 	    copied) expected=1; reason="not plain SDC";; \
 	    budget) expected=1; reason="page_input setup";; \
+	    shift_kit_gate) expected=1; reason="endpoints untimed";; \
 	  esac; \
 	  seen=$$(grep -E "$$reason" $(HANDOFF_CONTROL_DIR)/$$case/report.txt | grep -E "FAIL|PASS" | head -1); \
 	  if [ $$status -ne $$expected ] || [ -z "$$seen" ]; then failed="$$failed $$case"; fi; \
 	  echo "$$case: exit $$status, $$verdict"; [ -n "$$seen" ] && echo "  $$seen"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL handoff_sdc_controls:$$failed"; exit 1; fi; \
-	echo "PASS handoff_sdc_controls: the unchanged SDC passes, the copied SDC and the moved budget fail"
+	echo "PASS handoff_sdc_controls: the unchanged SDC passes in both modes; the copied SDC, the moved budget" \
+	  "and the kit's gate view fail"
+
+# One control session under its own HANDOFF_GATE_VIEW
+.PHONY: handoff_control_session
+handoff_control_session:
+	@$(call readback_session,$(call control_sdc,$(CONTROL_CASE)),$(call control_mode,$(CONTROL_CASE)),slow, \
+	  $(HANDOFF_CONTROL_DIR)/$(CONTROL_CASE)/$(call control_mode,$(CONTROL_CASE))_slow.tsv)
+
+# Parasitics against sign-off's run: each SPEF byte for byte its extraction,
+# every annotated net in the delivered netlist, and the netlist against the
+# one that sign-off wrote. The timer's side of the annotation (every driver
+# with a load annotated, no message on reading) is in each read-back session.
+handoff_parasitics: $(HANDOFF_SPEFS) $(HANDOFF_NETLIST)
+	$(call run_stage,handoff_parasitics,python3 flow/scripts/handoff_parasitics.py --signoff-run $(SIGNOFF_RUN_DIR) \
+	  --layout-check $(HANDOFF_SIGNOFF_CHECK) --netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_SPEFS) \
+	  --report $(HANDOFF_REPORT_DIR)/parasitics.rpt)
+	@grep -E "^(PASS|FAIL)" $(LOG_DIR)/handoff_parasitics.log
+
+# The parasitics must not be taken from a run of another layout (a DEF with
+# one placement flipped by tests/cases/handoff_layout_moved.sed). A SPEF with
+# one net renamed (tests/cases/handoff_spef_renamed_net.sed) must fail the
+# comparison and the timer's reading, and one without its first net's entry
+# (tests/cases/handoff_spef_missing_net.awk) the timer's annotation.
+HANDOFF_LAYOUT_CASE := tests/cases/handoff_layout_moved.sed
+HANDOFF_SPEF_CASE := tests/cases/handoff_spef_renamed_net.sed
+HANDOFF_SPEF_MISSING_CASE := tests/cases/handoff_spef_missing_net.awk
+handoff_parasitics_controls: $(HANDOFF_SPEFS) $(HANDOFF_NETLIST) $(HANDOFF_SDCS) $(HANDOFF_GATE_VIEWS) \
+  $(HANDOFF_LAYOUT_CASE) $(HANDOFF_SPEF_CASE) $(HANDOFF_SPEF_MISSING_CASE)
+	@rm -rf $(HANDOFF_CONTROL_DIR)/layout $(HANDOFF_CONTROL_DIR)/spef $(HANDOFF_CONTROL_DIR)/missing
+	@mkdir -p $(HANDOFF_CONTROL_DIR)/layout $(HANDOFF_CONTROL_DIR)/spef $(HANDOFF_CONTROL_DIR)/missing
+	@sed -f $(HANDOFF_LAYOUT_CASE) $(HANDOFF_LAYOUT_DIR)/final.def > $(HANDOFF_CONTROL_DIR)/layout/final.def
+	@sed -f $(HANDOFF_SPEF_CASE) $(HANDOFF_DIR)/$(TOP)_slow.spef > $(HANDOFF_CONTROL_DIR)/spef/$(TOP)_slow.spef
+	@awk -f $(HANDOFF_SPEF_MISSING_CASE) $(HANDOFF_DIR)/$(TOP)_slow.spef > $(HANDOFF_CONTROL_DIR)/missing/$(TOP)_slow.spef
+	@failed=; \
+	if cmp -s $(HANDOFF_LAYOUT_DIR)/final.def $(HANDOFF_CONTROL_DIR)/layout/final.def; then failed="$$failed layout-unchanged"; fi; \
+	for case in spef missing; do \
+	  if cmp -s $(HANDOFF_DIR)/$(TOP)_slow.spef $(HANDOFF_CONTROL_DIR)/$$case/$(TOP)_slow.spef; then \
+	    failed="$$failed $$case-unchanged"; fi; \
+	done; \
+	python3 flow/scripts/handoff_sdc_compare.py --check-layout --signoff-run $(SIGNOFF_RUN_DIR) \
+	  --def $(HANDOFF_CONTROL_DIR)/layout/final.def > $(HANDOFF_CONTROL_DIR)/layout/check.txt; status=$$?; \
+	seen=$$(grep -E "^FAIL sign-off's report is of another layout" $(HANDOFF_CONTROL_DIR)/layout/check.txt); \
+	echo "layout: exit $$status"; [ -n "$$seen" ] && echo "  $$seen"; \
+	if [ $$status -eq 0 ] || [ -z "$$seen" ]; then failed="$$failed layout"; fi; \
+	python3 flow/scripts/handoff_parasitics.py --signoff-run $(SIGNOFF_RUN_DIR) --layout-check $(HANDOFF_SIGNOFF_CHECK) \
+	  --netlist $(HANDOFF_NETLIST) --spef $(HANDOFF_CONTROL_DIR)/spef/$(TOP)_slow.spef \
+	  --report $(HANDOFF_CONTROL_DIR)/spef/parasitics.rpt > /dev/null; status=$$?; \
+	seen=$$(grep -E "^FAIL .*annotated nets not in the netlist" $(HANDOFF_CONTROL_DIR)/spef/parasitics.rpt); \
+	echo "renamed net, comparison: exit $$status"; [ -n "$$seen" ] && echo "  $$seen"; \
+	if [ $$status -eq 0 ] || [ -z "$$seen" ]; then failed="$$failed spef-comparison"; fi; \
+	$(call readback_session,$(HANDOFF_DIR)/$(TOP)_func.sdc,func,slow,$(HANDOFF_CONTROL_DIR)/spef/func_slow.tsv, \
+	  $(HANDOFF_CONTROL_DIR)/spef/$(TOP)_slow.spef); \
+	seen=$$(grep -E "^fail.*parasitics" $(HANDOFF_CONTROL_DIR)/spef/func_slow.tsv); \
+	echo "renamed net, timer: $${seen:-no failure}"; \
+	if [ -z "$$seen" ]; then failed="$$failed spef-timer"; fi; \
+	$(call readback_session,$(HANDOFF_DIR)/$(TOP)_func.sdc,func,slow,$(HANDOFF_CONTROL_DIR)/missing/func_slow.tsv, \
+	  $(HANDOFF_CONTROL_DIR)/missing/$(TOP)_slow.spef); \
+	seen=$$(grep -E "^fail.*drivers with loads have no parasitics" $(HANDOFF_CONTROL_DIR)/missing/func_slow.tsv); \
+	echo "missing net, timer: $${seen:-no failure}"; \
+	if [ -z "$$seen" ]; then failed="$$failed missing-timer"; fi; \
+	if [ -n "$$failed" ]; then echo "FAIL handoff_parasitics_controls:$$failed"; exit 1; fi; \
+	echo "PASS handoff_parasitics_controls: another layout's run, a renamed net and a missing net each fail"
 
 # Check
 # Each view is read back: the models against the layout's own timing at
@@ -221,7 +315,7 @@ handoff_sdc_controls: $(HANDOFF_DIR)/$(TOP)_func.sdc $(HANDOFF_NETLIST) $(HANDOF
 # pins and layers, the GDS for its top cell and the netlist for its ports.
 # Every part runs, and the check fails at the end if any part failed.
 HANDOFF_CHECKS := $(foreach corner,$(HANDOFF_CORNERS),handoff_readback_$(corner)) handoff_gds handoff_views_check \
-  handoff_bumps handoff_sdc_readback
+  handoff_bumps handoff_parasitics handoff_sdc_readback
 
 .PHONY: handoff_views_check handoff_gds handoff_bumps $(filter handoff_readback_%,$(HANDOFF_CHECKS))
 

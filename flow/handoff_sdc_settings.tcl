@@ -24,6 +24,3 @@ set handoff_sdc_port_groups {
   reset        {rst_n presetn}
 }
 set handoff_sdc_ungrouped_ports {clk pclk scan_mode scan_en}
-# Modes whose case analysis holds the clock gates' test enable high. Their
-# reference registers are taken from those below no gate.
-set handoff_sdc_ungated_reference_modes {shift}

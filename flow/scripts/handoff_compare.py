@@ -526,9 +526,15 @@ def main():
              f"{counts['listed']} listed as changed, {counts['added']} added, {counts['removed']} removed, "
              f"{counts['error']} not compared; {len(attribute_changes)} pins with changed attributes")
         note(f"  worst untouched arc: {describe(worst) if worst else 'none'}")
+        # Listed arcs by the line that names them, with the largest change
+        by_cause = {}
         for row in rows:
             if row[5]:
-                note(f"  listed {describe(row)}; {row[5]}")
+                by_cause.setdefault(row[5], []).append(row)
+        for cause, listed in by_cause.items():
+            compared = [row for row in listed if row[1] is not None]
+            largest = max(compared, key=lambda row: abs(row[1]), default=None)
+            note(f"  listed {len(listed)} arcs, largest {describe(largest) if largest else 'none compared'}; {cause}")
         for row in offenders:
             note(f"  FAIL {describe(row)}")
         offences += len(offenders)

@@ -88,11 +88,8 @@ foreach corner $corners {
 # Reference pin of each clock
 # That register differs between corners, so the file names the one whose
 # early and late arrivals stay nearest to those of sign-off's register at
-# every corner. In a mode that holds the gates' test enable high, only
-# registers below no clock gate are taken, since a timer that reads the
-# kit's gate with its enable held stops the clock there and would leave such
-# a reference without any arrival.
-set ungated_only [expr {[file rootname [file tail $source_sdc]] in $handoff_sdc_ungated_reference_modes}]
+# every corner. Registers below a clock gate count too, since sign-off
+# times through a gate whose test enable is held.
 set reference {}
 dict for {clock by_corner} $arrival {
   if {[dict keys $by_corner] ne $corners} {
@@ -114,9 +111,6 @@ dict for {clock by_corner} $arrival {
   set best {}
   set best_distance {}
   foreach pin $pins {
-    if {$ungated_only && [dict get $gated_pins $pin]} {
-      continue
-    }
     set distance 0.0
     foreach corner $corners {
       lassign [dict get $by_corner $corner $pin] early late
@@ -129,7 +123,7 @@ dict for {clock by_corner} $arrival {
     }
   }
   if {$best eq {}} {
-    fail "every register of $clock is below a clock gate"
+    fail "$clock reaches no register"
   }
   dict set reference $clock [dict create pin $best distance $best_distance]
 }
@@ -236,7 +230,7 @@ lappend header "# Port delays count from the clock arrival at one register clock
   "# from which sign-off's run counts at each corner:"
 foreach clock $used_clocks {
   set pin [dict get $reference $clock pin]
-  lappend header "#   $clock: $pin"
+  lappend header "#   $clock: $pin[expr {[dict get $gated_pins $pin] ? " (below a clock gate)" : ""}]"
   foreach corner $corners {
     set target [dict get $signoff_pins $clock $corner]
     lassign [dict get $arrival $clock $corner $pin] early late

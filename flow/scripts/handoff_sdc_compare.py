@@ -21,7 +21,7 @@ def shown(path):
 
 def read_figures(path):
     """Read-back figures: wns, port members and port-group slack, in ps."""
-    figures = {"wns": {}, "members": {}, "groups": {}}
+    figures = {"wns": {}, "members": {}, "groups": {}, "endpoints": {"max": set(), "min": set()}}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
         if fields[0] == "fail" and len(fields) == 2:
@@ -30,25 +30,32 @@ def read_figures(path):
             figures["commands"] = int(fields[1])
         elif fields[0] == "wns" and len(fields) == 3:
             figures["wns"][fields[1]] = float(fields[2])
+        elif fields[0] == "unloaded" and len(fields) == 2:
+            figures["unloaded"] = int(fields[1])
+        elif fields[0] == "endpoint" and len(fields) == 3 and fields[1] in ("max", "min"):
+            figures["endpoints"][fields[1]].add(fields[2])
         elif fields[0] == "member" and len(fields) == 3:
             figures["members"][fields[2]] = fields[1]
         elif fields[0] == "group" and len(fields) == 4:
             figures["groups"][(fields[1], fields[2])] = None if fields[3] == "none" else float(fields[3])
         else:
             raise ValueError(f"{shown(path)}:{number}: not a figure line: {line}")
-    if set(figures["wns"]) != {"setup", "hold"} or not figures["members"] or not figures["groups"]:
+    if (set(figures["wns"]) != {"setup", "hold"} or not figures["members"] or not figures["groups"]
+            or "unloaded" not in figures or not all(figures["endpoints"].values())):
         raise ValueError(f"{shown(path)}: incomplete figures")
     return figures
 
 
 def signoff_groups(path, members):
-    """Worst slack of each port group by sign-off's list of endpoints, in ps.
+    """Worst slack of each port group by sign-off's list of endpoints, in ps, and the endpoints of each side.
 
     Each line gives an endpoint's worst path and its startpoint, so a group
     takes the worst of the endpoints whose path ends or starts at one of its
-    ports.
+    ports. An endpoint checked against two clocks or in two ways has a line
+    for each.
     """
     groups = {}
+    endpoints = {"max": set(), "min": set()}
     lines = 0
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split("\t")
@@ -58,13 +65,14 @@ def signoff_groups(path, members):
             raise ValueError(f"{shown(path)}:{number}: not an endpoint line: {line}")
         side, slack, end, start = fields[1], float(fields[4]) * 1000.0, fields[5], fields[6]
         lines += 1
+        endpoints[side].add(end)
         for name in {end, start}:
             if name in members:
                 key = (members[name], side)
                 groups[key] = min(groups.get(key, slack), slack)
     if not lines:
         raise ValueError(f"{shown(path)}: no endpoint lines")
-    return groups
+    return groups, endpoints
 
 
 def main():
@@ -128,10 +136,20 @@ def main():
             pairs.append((f"{check} WNS", figures["wns"][check], report["figures"][name] * 1000.0))
         table = args.signoff_run / "timing" / mode / tag / "sta.tsv"
         try:
-            reference = signoff_groups(table, figures["members"])
+            reference, signoff_endpoints = signoff_groups(table, figures["members"])
         except (OSError, ValueError) as error:
             faults.append(f"{mode} {corner}: {error}")
             continue
+        # Every endpoint that sign-off times must be timed here too.
+        for side, check in (("max", "setup"), ("min", "hold")):
+            timed = figures["endpoints"][side]
+            untimed = sorted(signoff_endpoints[side] - timed)
+            state = "FAIL" if untimed else "ok"
+            rows.append((mode, corner, f"{check} endpoints", str(len(timed)), str(len(signoff_endpoints[side])),
+                         f"{len(untimed)} untimed" if untimed else "-", state))
+            if untimed:
+                faults.append(f"{mode} {corner}: {len(untimed)} of sign-off's {check} endpoints untimed, "
+                              f"such as {' '.join(untimed[:3])}")
         for (group, side), value in sorted(figures["groups"].items()):
             pairs.append((f"{group} {'setup' if side == 'max' else 'hold'}", value, reference.get((group, side))))
         for label, value, expected in pairs:

@@ -14,6 +14,7 @@ file mkdir [file dirname $figures]
 file delete -force $figures
 
 proc stop {message} {
+  set message [string map [list [pwd]/ {}] $message]
   puts "FAIL handoff_sdc_readback $::mode $::corner: $message"
   set out [open $::figures w]
   puts $out "fail\t$message"
@@ -26,8 +27,26 @@ suppress_msg 1212
 if {![dict exists $handoff_corner_libs $corner]} {
   stop "corner '$corner' is none of [dict keys $handoff_corner_libs]"
 }
+# A library named in HANDOFF_GATE_VIEWS takes the place of the kit's library
+# of the same name. The clock gate views written from the kit let the clock
+# through a gate whose test enable is held, as sign-off reads it.
+set gate_views {}
+if {[info exists ::env(HANDOFF_GATE_VIEWS)]} {
+  set gate_views $::env(HANDOFF_GATE_VIEWS)
+}
+set replaced 0
 foreach lib [dict get $handoff_corner_libs $corner] {
+  set name [regsub {\.gz$} [file tail $lib] {}]
+  foreach view $gate_views {
+    if {[file tail $view] eq $name} {
+      set lib $view
+      incr replaced
+    }
+  }
   read_liberty $lib
+}
+if {$replaced != [llength $gate_views]} {
+  stop "[llength $gate_views] gate views given, [expr {$replaced}] of them replace a library of $corner"
 }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $design_top
@@ -66,7 +85,51 @@ puts "read $command_count plain SDC commands from [file tail $sdc]"
 
 # The parasitics come after the constraints, since a load set after them is
 # not timed until they are read again.
-read_spef $::env(HANDOFF_SPEF)
+with_output_to_variable spef_log {
+  read_spef $::env(HANDOFF_SPEF)
+}
+set problems [regexp -all -inline -line {^\s*(Warning|Error).*$} $spef_log]
+if {[llength $problems] > 0} {
+  stop "the parasitics read with [llength $problems] messages, such as: [lindex $problems 0]"
+}
+
+# Annotation
+# Every driver whose net has a load must have its net in the parasitics. A
+# net without a load has no wire and no entry.
+with_output_to_variable annotation {
+  report_parasitic_annotation -report_unannotated
+}
+set unloaded 0
+set bare {}
+foreach line [split $annotation \n] {
+  if {![string match " *" $line]} {
+    continue
+  }
+  set name [string trim $line]
+  set net {}
+  if {[get_pins -quiet $name] ne {}} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[get_ports -quiet $name] ne {}} {
+    set net [get_nets -quiet $name]
+  }
+  if {$net eq {}} {
+    stop "unannotated driver $name has no net"
+  }
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+    [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] > 0} {
+    lappend bare $name
+  } else {
+    incr unloaded
+  }
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] || $unannotated != $unloaded + [llength $bare]} {
+  stop "the annotation report was not read: [string range $annotation 0 200]"
+}
+if {[llength $bare] > 0} {
+  stop "[llength $bare] drivers with loads have no parasitics, such as [lrange $bare 0 4]"
+}
+puts "parasitics: every driver with a load annotated, $unloaded drivers without a load"
 
 # Port groups
 # Every data port belongs to one group. The clock ports and the test inputs
@@ -115,6 +178,7 @@ dict for {group ports} $members {
 
 set out [open $figures.tmp w]
 puts $out "sdc\t$command_count"
+puts $out "unloaded\t$unloaded"
 puts $out [format "wns\tsetup\t%.3f" [worst_slack -max]]
 puts $out [format "wns\thold\t%.3f" [worst_slack -min]]
 dict for {port group} $port_group {
@@ -140,6 +204,9 @@ foreach side {max min} {
       set slack [format %.3f [dict get $slacks $group]]
     }
     puts $out "group\t$group\t$side\t$slack"
+  }
+  dict for {end found} $worst {
+    puts $out "endpoint\t$side\t$end"
   }
   puts "$side: [dict size $worst] endpoints"
 }

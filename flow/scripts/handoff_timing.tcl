@@ -23,7 +23,7 @@ foreach mode $modes {
   set scene ${mode}_$corner
   set file $report_dir/timing_${mode}_$corner.rpt
   set out [open $file w]
-  puts $out "mode $mode, corner $corner, parasitics [file tail $::env(HANDOFF_SPEF)]"
+  puts $out "mode $mode, corner $corner, parasitics [file tail $::env(HANDOFF_SPEF)] (sign-off's extraction of this layout)"
   puts $out ""
 
   # Summary

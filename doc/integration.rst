@@ -80,6 +80,25 @@ wait with ``apb_pready`` low until ``clk`` runs. In scan shift one 100 MHz
 clock drives both ``clk`` and ``pclk``.
 
 
+Release 2.2.2
+=============
+
+Release 2.2.2 hands over release 2.2's layout with the parasitics that
+sign-off timed. The SPEF files of 2.2 and 2.2.1 were the flow's own
+extraction, which closure uses, and differed from sign-off's (see
+Hand-off views below), so a timer that read them saw other slacks than the
+sign-off record. The 2.2.2 SPEF are sign-off's extraction of the final
+layout, byte for byte, and the timing models and timing reports are
+rebuilt on them. The database, DEF, GDS, netlist, abstract and bumps are
+those of 2.2, byte for byte (the GDS apart from the dates in its headers).
+Every model arc moves, by up to 19.8 ps at the slow corner, because the
+clock trees are faster on sign-off's extraction. The ``shift`` SDC names a
+new reference pin, since registers below a clock gate may now serve (see
+Hand-off constraints). The hand-off SDC read back on these views agrees
+with sign-off within 2 ps in both modes at every corner (run r31). The ID
+stays 0x4C5A_0002.
+
+
 Release 2.2.1
 =============
 
@@ -91,7 +110,7 @@ helper by an absolute path, set every port delay through its
 so no other timer could load them. The 2.2.1 files hold SDC commands only,
 and their port delays name the register clock pin that they count from
 (see Hand-off constraints below). The database, DEF, GDS, netlist,
-abstract, parasitics, timing models and bumps are those of 2.2, byte for
+abstract, parasitics, timing models and bumps were those of 2.2, byte for
 byte (the GDS apart from the dates in its headers), and so is every arc of
 the models (``make handoff_compare`` against 2.2's views built from its
 commit, run r30). The ID stays 0x4C5A_0002.
@@ -322,13 +341,29 @@ Mode      Clock        Reference pin                                     Largest
 ========= ============ ================================================= ===========
 ``func``  ``core_clk`` ``u_price_engine.window[696]$_DFF_P_/CLK``        1.61 ps
 ``func``  ``apb_clk``  ``u_apb_regs.read_data[17]$_DFFE_PP_/CLK``        0.04 ps
-``shift`` ``scan_clk`` ``u_match_collect.desc_len[1][1]$_DFFE_PP_/CLK``  2.27 ps
+``shift`` ``scan_clk`` ``u_price_engine.window[1040]$_DFF_P_/CLK``       1.42 ps
 ========= ============ ================================================= ===========
 
-In ``shift`` only registers below no clock gate are taken, because a timer
-that reads the kit's clock gate with ``scan_en`` held at 1 stops the clock
-at the gate. Each file lists the pin's arrivals and those of sign-off's
-register at every corner.
+Both ``core_clk`` and ``scan_clk`` references sit below a clock gate of the
+price engine, as do sign-off's registers at TT and FF in each mode. Each
+file lists the pin's arrivals and those of sign-off's register at every
+corner. Release 2.2.1 took the ``shift`` reference from the registers below
+no gate (2.27 ps gap), since the kit's gate view hid the others.
+
+In ``shift`` the level above must time through the clock gates. The kit's
+ICG cells carry their open clock arc (CLK to GCLK, falling) under the
+condition ``(ENA) + (!ENA * SE)``, beside a closed arc under
+``(!ENA * !SE)`` and an unconditional rising arc. With ``scan_en`` held at
+1 by case analysis, the OpenSTA release that sign-off runs passes no rising
+edge through such a gate, so the 8,362 registers below the 359 gates go
+untimed, the reference pin among them. Sign-off reads the open arc without
+its condition. A timer of the tile must time these registers the same way,
+for example by loading, in place of the kit's sequential libraries, copies
+whose ICG open arc has no ``when`` or ``sdf_cond``, as
+``flow/scripts/handoff_gate_view.py`` writes them from the kit. With the
+kit's view, ``shift`` at the slow corner times 6,930 of sign-off's 25,694
+setup endpoints and fails the read-back. The router's own timer was seen
+to time the gated registers with the kit's view.
 
 The level above must keep these bounds of the files: a maximum delay of one
 core period (1,000 ps) without clock latency on every path between
@@ -340,37 +375,19 @@ widened into a clock group or a full false path.
 
 ``make handoff`` reads the files back in the timer that sign-off runs, on
 the delivered netlist and parasitics, with only the kit's and the macros'
-libraries loaded and the SDC read by an interpreter that knows only SDC
-commands, and compares the setup and hold WNS and each port group's worst
-slack with sign-off's run on the same layout, at 2 ps. It does not pass
-(run r29):
+libraries loaded (the sequential ones as copies with the ICG open arc
+unconditional) and the SDC read by an interpreter that knows only SDC
+commands. It compares the setup and hold WNS and each port group's worst
+slack with sign-off's run on the same layout, at 2 ps, and fails where it
+times fewer endpoints than sign-off or leaves a loaded driver without
+parasitics. On release 2.2.2's views every figure is within 1.57 ps in
+both modes at every corner, and the endpoints are sign-off's exactly
+(25,799 setup and 25,790 hold in ``func``, 25,694 and 25,685 in ``shift``,
+run r31).
 
-* On the delivered parasitics, 43 of 120 figures differ by more than 2 ps,
-  from -15.2 ps (APB inputs, ``shift`` setup at SS) to +35.4 ps. The
-  delivered SPEF, kept from release 2.2, come from the flow's own
-  extraction, and sign-off extracts afresh in its own tool with the kit's
-  via resistances set; the two differ (an APB port net carries about 40 ohm
-  and 28% more capacitance in the delivered file). On the delivered files
-  the core
-  clock reaches its registers 9.0 ps later at SS (mean 300.4 ps against
-  291.4 ps). In ``func`` the differences run from -10.6 to +5.4 ps, and
-  setup WNS reads lower than sign-off's at every corner (-2.0, -3.6 and
-  -5.4 ps at SS, TT and FF), so a flat check on these SPEF is pessimistic
-  for setup; the ``scan_out`` hold group reads up to 5.4 ps higher.
-* In ``shift``, the kit's clock gate view has its clock arc conditional on
-  the enables, and with ``scan_en`` held at 1 this timer passes no edge
-  through the gate, so the 8,362 registers below the gates go untimed: it
-  checks 7,227 endpoints where sign-off, which takes the arc whatever the
-  enables hold, checks 25,694. The hold WNS reads +27.2 ps at SS against
-  sign-off's +20.9 ps, and scan output setup up to 35.4 ps higher, so a
-  check of ``shift`` with that view is optimistic. The level above must
-  time ``shift`` with the gate's clock arc unconditional, as sign-off
-  does.
-
-On sign-off's own parasitics (``HANDOFF_READBACK_PARASITICS=signoff``)
-every ``func`` figure stays within 1.57 ps of sign-off, and ``shift`` fails
-only as above.
-
+Release 2.2.1's read-back failed on 43 of 120 figures (run r29), because
+its SPEF were the flow's extraction and because the kit's gate view left
+the gated registers untimed in ``shift``. Both are resolved in 2.2.2.
 
 Power
 =====
@@ -455,7 +472,8 @@ LEF                  abstract for the engine tile, signal pins on M4 and M5,
 netlist              Verilog netlist with scan chains stitched
 SDC                  constraints of the ``func`` and ``shift`` modes,
                      plain SDC (see Hand-off constraints)
-SPEF                 parasitics at the slow, typical and fast corners
+SPEF                 parasitics at the slow, typical and fast corners,
+                     sign-off's extraction of the layout
 Liberty              timing models of ``func`` at the slow and fast corners
 platform script      ``platform/make_platform.tcl``, which derives the
                      seven-layer technology LEF, RC set and layer map from
@@ -468,8 +486,20 @@ drop reports         ``reports/ir_VDD.rpt`` and ``ir_VSS.rpt`` with the
                      drop run on the same layout
 ==================== ======================================================
 
-The kit's extraction rules hold a single model, so the three SPEF files
-contain the same parasitics. Each timing model and each corner's timing
+The SPEF files are copies of the extraction that sign-off's run made of the
+final layout, taken only from a run whose report names the same final DEF.
+Sign-off extracts in OpenROAD from the kit's rules after setting the via
+resistances (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6). The
+flow's own extraction, which closure and the timing repair use, leaves the
+vias at 0 ohm and reads more capacitance on some nets (28% on an APB port
+net sampled), so on it the core clock reaches its registers 9.0 ps later at
+SS than on sign-off's. The kit's rules hold a single model, so the three SPEF files contain the same
+parasitics. They annotate every net of the delivered netlist that has a
+load. The 110 nets without an entry have no wire (an unused input port or
+an unloaded output). The delivered netlist is sign-off's own netlist with
+the 11,868 tap cells added. Tap cells have no signal pin and no timing
+view, so a timer makes them empty black boxes and no net or arc changes.
+Each timing model and each corner's timing
 report is written in a session with only that corner's libraries loaded,
 because with both corners loaded the fast model took the slow corner's least
 period. The models are timed from the functional constraints without their
@@ -491,7 +521,8 @@ estimates and are estimates too.
 The read-back check compares the models with the layout's own timing at
 their corner, port group by port group, and fails on a difference over 2 ps
 (5 ps for the least period). It also fails on a loaded net without
-parasitics in any SPEF, on an abstract pin whose name, layer or shape differs
+parasitics in any SPEF, on a SPEF that is not byte for byte sign-off's
+extraction or names a net that the netlist lacks, on an abstract pin whose name, layer or shape differs
 from the DEF, on a blocked metal that the layout does not use or the reverse,
 on a GDS whose only top cell is not ``hyrrokkin_lz`` on the die, and on
 netlist, abstract and models that do not share the same 463 port bits.

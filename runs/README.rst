@@ -341,3 +341,15 @@ each run is in the file named in the first column.
      - 0
      - as r26
      - as r26
+   * - `r31_signoff_parasitics.rst <r31_signoff_parasitics.rst>`_
+     - a8a7d5c
+     - hand-off SPEF, models and reports on sign-off's extraction of r26's
+       layout; read-back with ungated clock gate views passes in both
+       modes, every figure within 1.57 ps; controls fail as they must
+     - as r26
+     - as r26
+     - as r26
+     - as r26
+     - as r26
+     - as r26
+     - as r26

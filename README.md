@@ -21,35 +21,34 @@ east, with the choices and the trace at the east edge. The 52 spare groups
 are the small green squares on a grid, in the channels between the macros
 too.
 
-**Release 2.2.1 hands over release 2.2's layout with constraints that a
-timer at the level above reads as they stand.** The layout, netlist,
-abstract, parasitics, timing models and GDS are those of 2.2, and the
-figures below are still those of its sign-off, run r26. `make signoff` on a
-fresh clone rebuilds that layout byte for byte and gives `SIGNOFF PASS`
-(run r30). What 2.2.1 changes:
+**Release 2.2.2 hands over release 2.2's layout with the parasitics that
+sign-off timed, and views built on them.** The layout, DEF, GDS, database,
+abstract, netlist and bumps are those of 2.2, and the figures below are
+still those of its sign-off, run r26. `make signoff` on a fresh clone
+rebuilds that layout byte for byte and gives `SIGNOFF PASS` (run r32).
+What 2.2.2 changes:
 
-- the SDC of each mode is written by `flow/scripts/handoff_sdc.tcl` from
-  the sign-off constraints on the final layout: SDC commands only, units
-  and on-chip-variation analysis stated, clocks propagated, and every port
-  delay counted from a named register clock pin in place of the sign-off
-  command's helper, with every exception and bound kept with its reason;
-- `make handoff` reads that SDC back in the timer that sign-off runs, on
-  the delivered netlist and parasitics, and compares the setup and hold WNS
-  and each port group's worst slack with sign-off's at 2 ps; `make
-  handoff_sdc_controls` sees it fail on 2.2's copied SDC and on a budget
-  moved by 10 ps;
-- `make handoff_compare` compares every view file byte for byte; against
-  2.2's views only the two SDC files differ;
-- scripts print paths relative to the checkout, and no run record names a
-  folder of this machine.
+- the SPEF of each corner is the extraction that sign-off's run made of the
+  final layout, copied only from a run whose report names the same final
+  DEF; the flow's own extraction, which closure uses, stays as it was;
+- the timing models and the hand-off timing reports are rebuilt on those
+  SPEF; against 2.2.1's views every model arc moves (by up to 19.8 ps at
+  the slow corner, since the clock trees are faster on sign-off's
+  extraction), each listed with its cause in
+  `flow/handoff_changed_arcs_parasitics.txt`;
+- the hand-off SDC read-back times `shift` through the clock gates, with
+  copies of the kit's sequential libraries whose gate clock arc carries no
+  condition (`flow/scripts/handoff_gate_view.py`), and fails where it times
+  fewer endpoints than sign-off; the `shift` SDC names a new reference pin,
+  1.42 ps from sign-off's registers at most;
+- `make handoff` checks each SPEF against sign-off's run and the delivered
+  netlist against the one sign-off wrote (they differ only in the 11,868
+  tap cells, which have no signal pin), and its read-back now passes: every
+  figure within 1.57 ps of sign-off in both modes at every corner.
 
-The read-back does not pass: on the delivered parasitics 43 of 120 figures
-differ from sign-off by more than 2 ps, because 2.2's SPEF come from the
-flow's extraction, not sign-off's, and in `shift` because the kit's clock
-gate view stops the clock at every gate in the sign-off timer (run r29,
-`signoff/pending`). On sign-off's own parasitics every `func` figure stays
-within 1.6 ps. The integration notes say how the level above must read the
-files.
+Release 2.2.1 (278834f) handed over the same layout with plain SDC files
+whose port delays name their reference pin, and with its read-back failing
+on 2.2's parasitics (runs r29, r30).
 
 **Release 2.2 is a new base of the same tile that gates every SRAM clock,
 and carries release 2.1's register set in its RTL.** `make signoff` at
@@ -82,10 +81,9 @@ Release 2.2 changes, against 2.1:
   (`flow/handoff_changed_arcs.txt`, `make handoff_ports`), and the static
   drop falls to 1.56% / 1.60%.
 
-Release 2.2 (4fcd64c), 2.1 (8061615), 2.0 (9b61d22) and the releases
-before them, 1.0 (e8c8d0f), 1.1 (712fcf0) and 1.2 (5b8a4ef), stay buildable
-from their commits. `signoff/pending` holds one row of the project's own,
-the hand-off SDC read-back.
+Release 2.2.1 (278834f), 2.2 (4fcd64c), 2.1 (8061615), 2.0 (9b61d22) and
+the releases before them, 1.0 (e8c8d0f), 1.1 (712fcf0) and 1.2 (5b8a4ef),
+stay buildable from their commits. Nothing stands in `signoff/pending`.
 
 ## Targets
 
@@ -124,7 +122,10 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Closed and open
 
-Closed in release 2.2.1 (r29, r30): hand-off SDC of plain commands with
+Closed in release 2.2.2 (r31, r32): hand-off SPEF, timing models and reports
+from sign-off's extraction, the read-back timing `shift` through the clock
+gates with every endpoint that sign-off times, and the read-back passing in
+both modes. Closed in release 2.2.1 (r29, r30): hand-off SDC of plain commands with
 named reference pins, its read-back and controls, the byte-for-byte view
 compare, and paths relative to the checkout. Closed in release 2.2 (r24 to
 r28): the power breakdown of 2.1 and the plan derived from it, the gated
@@ -134,20 +135,18 @@ off in the same tile with the power goal met, and CI without the ECO.
 
 Open and weak points:
 
-- The hand-off SDC read-back fails (`signoff/pending`, r29). The delivered
-  SPEF, kept from 2.2, come from the flow's own extraction, not sign-off's,
-  which runs in another tool and sets the kit's via resistances first; on
-  them the core clock arrives 9.0 ps later at SS than on sign-off's
-  extraction, and the figures differ by -15.2 to +35.4 ps. Setting the via
-  resistances alone leaves 7 `func` figures at SS over 2 ps (r29). A new extraction would change the SPEF and the
-  timing models, which this release keeps. In `shift`, the kit's clock gate
-  view lets the sign-off timer pass no edge through a gate whose test
-  enable is held, so it times 7,227 of sign-off's 25,694 endpoints.
 - The hand-off SDC names one reference pin a clock for every corner, where
   sign-off counts from a register of each corner; the gap is 1.61 ps at
-  most in `func` and 2.27 ps in `shift`. A timer that reads a
-  `-reference_pin` from the capture side with reconvergence credit reads
-  the output groups 14 to 31 ps lower than sign-off.
+  most in `func` and 1.42 ps in `shift`, within the read-back's 2 ps. A
+  timer that reads a `-reference_pin` from the capture side with
+  reconvergence credit reads the output groups 14 to 31 ps lower than
+  sign-off, and a timer that reads the kit's clock gate view with
+  `scan_en` held leaves the gated registers untimed in `shift`; the
+  integration notes say how the level above must read both.
+- The flow closes timing on its own extraction, which has no via
+  resistance and more capacitance on some nets than sign-off's; its clock
+  reaches the registers 9.0 ps later at SS. Sign-off and the hand-off use
+  sign-off's extraction.
 
 - Setup keeps +35.4 ps, on the output path from the last `pclk` flop of
   scan chain 2 to `scan_out[2]` in `func`, and hold +8.3 ps at FF; the flow
@@ -191,7 +190,7 @@ Open and weak points:
 | `macros/` | simulation models of the five SRAM macro types |
 | `model/` | bit-exact reference model used by the testbench |
 | `tb/` | self-checking top-level testbench (the locked bench) |
-| `tests/` | testbenches of the own checks (four-state reset run, scan shift), the mutant proofs, the bridge proof, the patches of the controls (bridge, SRAM gates and captures) and of the 1 GHz `clock_ratio` run, and the moved budget of the hand-off SDC control |
+| `tests/` | testbenches of the own checks (four-state reset run, scan shift), the mutant proofs, the bridge proof, the patches of the controls (bridge, SRAM gates and captures) and of the 1 GHz `clock_ratio` run, and the bad inputs of the hand-off controls |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | seven-layer platform script, layout stages, spare cells, the timing ECO stage, pin table, own checks, power breakdown, DRC draws, hand-off views and SDC |
 | `tools/` | everything that names the tools: commands, synthesis script, versions |
@@ -251,18 +250,25 @@ worst setup path of each path class on a stage's database. `make drc_seeds
 DRC_SEEDS="2 3"` runs further draws of sign-off's DRC, and `make
 drc_windows` counts the windows that the sign-off run and the draws checked.
 `make handoff`, after `make signoff`, builds the views into `build/handoff/`,
-writes the hand-off SDC from sign-off's run on the same layout, and reads
-each view back in about two minutes (see
-[doc/integration.rst](doc/integration.rst)); `HANDOFF_READBACK_PARASITICS=signoff
-make handoff_sdc_readback` reads the SDC back on sign-off's extraction, and
-`make handoff_sdc_controls` runs its two failing inputs. `make handoff_compare
+takes the SPEF from sign-off's run on the same layout, writes the hand-off
+SDC from it, and reads each view back in about two minutes (see
+[doc/integration.rst](doc/integration.rst)). `make handoff_sdc_controls`
+runs the read-back's failing inputs (2.2's copied SDC, a budget moved by
+10 ps, `shift` with the kit's clock gate view) beside the unchanged SDC in
+both modes, and `make handoff_parasitics_controls` those of the parasitics
+(another layout's run, a renamed net, a missing net). `make handoff_compare
 HANDOFF_REFERENCE=DIR` compares the views with an earlier release's, built by
 `make handoff` (or `make eco_handoff` for release 2.1) from its commit: it
 fails on any change of the outline, pins, pin order or bumps, and on an arc
 that moves by more than `HANDOFF_ARC_LIMIT` (5 ps) at either corner unless
-`flow/handoff_changed_arcs.txt` lists it with its cause, reports every arc
-with its change, and compares every view file byte for byte (those named in
-`HANDOFF_SAME_FILES` must be equal). `make handoff_ports HANDOFF_REFERENCE=DIR` gives the
+the file `HANDOFF_CHANGED_ARCS` (`flow/handoff_changed_arcs.txt`, against
+2.1) lists it with its cause, reports every arc with its change and each
+listed cause with its largest change, and compares every view file byte for
+byte (those named in `HANDOFF_SAME_FILES` must be equal). Against 2.2.1's
+views, run it with
+`HANDOFF_CHANGED_ARCS=flow/handoff_changed_arcs_parasitics.txt
+HANDOFF_ARC_LIMIT=0` and the database, DEF, GDS, netlist, abstract and bumps
+in `HANDOFF_SAME_FILES`. `make handoff_ports HANDOFF_REFERENCE=DIR` gives the
 port groups of both at the ports' own loads. Other targets: `make place`,
 `make route` (the layout to its GDS and pictures), `make clean`. `build/`
 holds every result and is never committed.

@@ -389,6 +389,7 @@ Release 2.2.1's read-back failed on 43 of 120 figures (run r29), because
 its SPEF were the flow's extraction and because the kit's gate view left
 the gated registers untimed in ``shift``. Both are resolved in 2.2.2.
 
+
 Power
 =====
 
@@ -458,8 +459,10 @@ Hand-off views
 
 ``make handoff`` builds the views into ``build/handoff/`` from the routed
 database (``build/layout/final.odb`` and its DEF) and then reads each one
-back. A clean checkout builds them with ``make route handoff``. From a routed
-database the target takes about a minute.
+back. The parasitics, the SDC's reference pins and the drop reports come
+from sign-off's run on the same layout, so a clean checkout builds them
+with ``make signoff handoff``. After sign-off the target takes under two
+minutes (run r31).
 
 ==================== ======================================================
 View                 Content

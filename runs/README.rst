@@ -353,3 +353,15 @@ each run is in the file named in the first column.
      - as r26
      - as r26
      - as r26
+   * - `r32_release.rst <r32_release.rst>`_
+     - dbcb88c
+     - release 2.2.2 from a fresh clone: same layout, SIGNOFF PASS, make
+       handoff passes with the read-back in both modes; release bars PASS
+       in the checkout
+     - +35.4
+     - 0
+     - +8.3
+     - as r26
+     - 0
+     - as r26
+     - as r26

@@ -440,7 +440,8 @@ literal at 8 bits. Loading a table set goes as follows:
    until STATUS[0] reads 0.
 #. Write PRICE[0] to PRICE[342] (0x400 to 0x958) as needed. Each write ends
    when it is applied, which takes at most one chunk's pricing time (about
-   0.53 us, 527 cycles at 1 GHz) plus the bridge.
+   0.53 us, 527 cycles at 1 GHz) plus the bridge (interface specification,
+   Clocks of the register port).
 #. Read the entries back if the driver wants to check them, then restart the
    DMA.
 

@@ -133,11 +133,13 @@ Address         Name       Access Reset          Content
                                                  [15:0] revision (below)
 0x004           PARAM      RO     PRICE_LANES    [3:0] number of price lanes, other
                                                  bits 0
-0x008           STATUS     RO     see content    [0] busy: a page is loaded, searched,
-                                                 priced or traced; [1] a token beat
-                                                 waits (``m_tok_valid`` high); [2] the
-                                                 page input is open (``s_axis_tready``
-                                                 high); other bits 0
+0x008           STATUS     RO     see content    [0] busy: from a page's first beat
+                                                 until its last token beat is
+                                                 accepted, and while the tail of an
+                                                 oversize page is discarded; [1] a
+                                                 token beat waits (``m_tok_valid``
+                                                 high); [2] the page input is open
+                                                 (``s_axis_tready`` high); other bits 0
 0x00C           ERROR      RW1C   0              [0] OVERSIZE, [1] KEEP, sticky, other
                                                  bits 0
 0x010           PAGES      RO     0              pages whose last token beat was
@@ -177,8 +179,14 @@ no chunk while a write waits, and a write waits while a chunk is priced, so
 every chunk is priced with one set of tables. ``apb_pready`` stays low until
 the write is applied, which takes at most one chunk's pricing time
 (256 x max(ceil(8 / PRICE_LANES), 2) core cycles plus a few, 527 at four
-or eight lanes) plus the bridge.
+or eight lanes) plus the bridge (Clocks of the register port).
 A read of PRICE[i] is served at once.
+
+The price engine runs ahead of the token port. While ``m_tok_ready`` holds a
+beat, the trace may take the next token and stop at the one after it, and
+both choice buffers may then be full. A write applied during such a stall is
+therefore used at the latest from the third chunk after the one that holds
+the first token behind the held beat.
 
 
 Requests that meet
@@ -303,12 +311,22 @@ First access after a core reset    Ends at once with ``apb_pslverr`` high while
                                    high, as in any core reset.
 ``pclk`` stopped                   The core keeps running. An access in flight
                                    finishes in the core and ends on the bus once
-                                   ``pclk`` runs again.
+                                   ``pclk`` runs again. An access is in flight
+                                   from the ``pclk`` edge at which the APB side
+                                   raises its request: the first edge with
+                                   ``apb_psel`` high once the previous
+                                   handshake has returned to zero and the APB
+                                   side has seen the core out of reset.
 ================================== ===============================================
 
-A register access takes, besides the core's own time, about three ``clk``
-and three ``pclk`` periods, and an access that follows another at once about
-twice that, because it waits for the previous handshake to return to zero.
+Besides the core's own time, a register access ends at most five ``pclk``
+and four ``clk`` periods after ``apb_psel`` rises. The request leaves at the
+setup phase's ``pclk`` edge, two ``clk`` edges synchronize it and the next
+raises the acknowledge (for PRICE, the edge after the table answers). Two
+``pclk`` edges synchronize the acknowledge, the next raises ``apb_pready``
+and the access ends at the edge after that. An access that follows another
+at once first waits for the previous handshake to return to zero, which adds
+at most three ``clk`` periods and one ``pclk`` period.
 With a slow core its length follows the core clock (about 24 ``pclk``
 periods for back-to-back PRICE reads with ``clk`` at 100 MHz).
 

@@ -1138,19 +1138,24 @@ the unsigned value.
   until 8,192 bytes are filled, the last word being cut. A word's index is
   ((r % 128) x (r % 128)) / 128, from two draws, which skews it toward low
   indices as in natural text. Each word is followed by a space, except that
-  after every (8 + r % 8)-th word ``". "`` or ``",\n"`` (chosen by r % 2) is
-  emitted instead.
+  after every (8 + r % 8)-th word ``". "`` (r % 2 = 0) or ``",\n"`` is
+  emitted instead. The interval 8 + r % 8 is drawn after the vocabulary and
+  again after each punctuation.
 * **Record-like** (seed 32'h2). 128 records of 64 bytes. Bytes 0 to 3 hold the
   record number (little-endian). Bytes 4 to 11 hold a time stamp, a
   little-endian 64-bit value that starts at 1,700,000,000 and grows by
   1 + r % 64 per record. Bytes 12 to 27 hold one of 16 names (name r % 16),
   fixed at the start as 16 strings of 6 + r % 10 letters padded with spaces
-  to 16 bytes. Byte 28 is the status letter "ABCD"[r % 4], bytes 29 to 31 are
+  to 16 bytes. Each name draws its length, then each letter as 'a' + r % 26.
+  Byte 28 is the status letter "ABCD"[r % 4], bytes 29 to 31 are
   zero, bytes 32 to 47 hold the amount r % 1,000,000 as 16 ASCII decimal
-  digits with leading zeros, and bytes 48 to 63 are spaces.
+  digits with leading zeros, and bytes 48 to 63 are spaces. A record draws,
+  in this order, the time stamp's step (from the second record on, added
+  before the record is written), the name, the status and the amount.
 * **Repetitive** (seed 32'h3). A 40-byte pattern of random bytes is repeated
   over the page. Then each byte, in byte order, is replaced by r % 256 if
-  r % 512 == 0 (two draws per byte). Bytes 7,168 to 8,191 are zero.
+  r % 512 == 0 (two draws per byte, r % 512 first). Bytes 7,168 to 8,191
+  are zero.
 * **Incompressible** (seed 32'h4). Each byte is r % 256.
 
 

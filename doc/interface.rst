@@ -82,8 +82,8 @@ counts three bytes. The data bytes are taken as presented, whatever their
 ``s_axis_tready`` is high while the block can take beats of the current page.
 After a page's last beat it stays low until the walker has finished the last
 position of that page, and then rises for the next page. The search of a page starts only after its last
-beat, so a page cannot be searched in part. ``s_axis_tready`` is low while the
-core is in reset and until its reset synchronizer releases it.
+beat, so a page cannot be searched in part. In a core reset it is low
+(Resets).
 
 A page that has not ended after 256 beats is cut at 8,192 bytes, which are
 compressed as the page. Every further beat up to and including the one with
@@ -110,8 +110,8 @@ Unused token slots are zero. ``m_tok_last`` is set on the beat that holds a
 page's final token, or on an empty page's beat, so every page, even an empty
 one, ends with exactly one beat that has ``m_tok_last`` set. The tokens of two
 pages never share a beat. An oversize page's tokens end with ``m_tok_last``
-like any other page's. ``m_tok_valid`` is low while the core is in reset and
-until its reset synchronizer releases it. ``m_tok_data``, ``m_tok_keep`` and
+like any other page's. In a core reset ``m_tok_valid`` is low (Resets).
+``m_tok_data``, ``m_tok_keep`` and
 ``m_tok_last`` carry meaning only while ``m_tok_valid`` is high, but no output
 is unknown after reset.
 
@@ -343,7 +343,8 @@ reset has an effect.
 A core reset alone drops the page in progress and its unsent tokens, returns
 the price tables to their defaults, and clears ERROR, PAGES, the head table's
 word-valid flops and all control state. ``s_axis_tready`` and ``m_tok_valid``
-are low in reset and until the core's synchronizer releases it. After release
+fall as ``rst_n`` falls, whether or not ``clk`` runs, and stay low until the
+core's synchronizer releases it. After release
 the next beat accepted is byte 0 of a new page. The core is released two
 ``clk`` edges after ``rst_n`` rises, and the APB side ends accesses with
 ``apb_pslverr`` up to the third ``pclk`` edge after. An access that starts before the core is released

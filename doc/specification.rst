@@ -654,7 +654,7 @@ instead of a hold multiplexer per bit. The test enable
 of every gate is ``scan_en | scan_mode``. Every gate's enable but an SRAM
 gate's is also forced on while its domain is in reset, so flops with a synchronous reset behind a
 stalled gate still see edges and reset. Without it, a trace gated off with
-``m_tok_valid`` high would keep it high through a core reset.
+a beat held would keep its beat register set through a core reset.
 
 ``apb_clk`` has its own small tree from the south edge. The only crossings are
 the APB bridge and the resets. The bridge passes request and acknowledge
@@ -677,6 +677,14 @@ every other flop uses a synchronous reset from them, because no ASAP7 scan flop
 has an asynchronous reset. ``scan_mode`` holds the synchronizer outputs
 released. What each reset does on its own, and its minimum length of 16 ns,
 are given in the interface specification.
+
+The flops behind ``s_axis_tready`` and ``m_tok_valid`` take their reset only
+at a clock edge, and the trace's only at an edge of its gated clock. Both
+ports are therefore also gated with ``rst`` from ``u_core_rst_sync``, which
+rises as ``rst_n`` falls, so they drop at once even with ``clk`` stopped.
+STATUS bits 1 and 2 read the gated ports. The new paths start at the
+synchronizer's second flop and are timed against the ports' 600 ps and
+450 ps budgets like any other output.
 
 
 Floorplan

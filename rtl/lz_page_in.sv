@@ -62,7 +62,7 @@ module lz_page_in (
   logic         keep_legal;
   logic [32:0]  keep_plus_one;
 
-  assign accept = s_axis_tvalid & ready_q;
+  assign accept = s_axis_tvalid & s_axis_tready;
   assign page_ends = accept & (mode == MODE_LOAD) & s_axis_tlast;
   assign page_overflows = accept & (mode == MODE_LOAD) & ~s_axis_tlast & at_last_beat;
 
@@ -130,7 +130,9 @@ module lz_page_in (
     end
   end
 
-  assign s_axis_tready = ready_q;
+  // ready_q is cleared only at a clock edge, so tready also drops with the
+  // asynchronous assertion of rst.
+  assign s_axis_tready = ready_q & ~rst;
 
   // Beat register, loaded every cycle so that tvalid has no fanout to it
   always_ff @(posedge clk) begin

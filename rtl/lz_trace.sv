@@ -68,6 +68,7 @@ module lz_trace
   logic        accept;
   logic        trace_enable;
   logic        trace_clk;
+  logic        beat_valid;
 
   // Push decision
   // room counts the positions after the current one, so the chunk end is
@@ -86,11 +87,11 @@ module lz_trace
   end
 
   assign to_output = ~has_token | final_token | pending;
-  assign output_free = ~m_tok_valid | m_tok_ready;
+  assign output_free = ~beat_valid | m_tok_ready;
   assign accept = (state == EMIT) & (~to_output | output_free);
 
   // Clock gate
-  assign trace_enable = (m_tok_valid & m_tok_ready) | ((state == IDLE) ? chunk_valid : ~((state == EMIT) & ~accept));
+  assign trace_enable = (beat_valid & m_tok_ready) | ((state == IDLE) ? chunk_valid : ~((state == EMIT) & ~accept));
 
   lz_clock_gate u_trace_gate (
     .clk        (clk),
@@ -190,18 +191,18 @@ module lz_trace
   always_ff @(posedge trace_clk) begin
     if (rst) begin
       pending <= 1'b0;
-      m_tok_valid <= 1'b0;
+      beat_valid <= 1'b0;
       m_tok_keep <= 2'b00;
       m_tok_last <= 1'b0;
     end else begin
       if (m_tok_ready) begin
-        m_tok_valid <= 1'b0;
+        beat_valid <= 1'b0;
       end
       if (accept) begin
         pending <= ~to_output;
       end
       if (accept && to_output) begin
-        m_tok_valid <= 1'b1;
+        beat_valid <= 1'b1;
         m_tok_keep <= {has_token & pending, has_token | pending};
         m_tok_last <= final_token;
       end
@@ -227,6 +228,10 @@ module lz_trace
     end
   end
 
+  // The synchronous reset reaches the beat register only at a trace_clk edge,
+  // so valid drops with the asynchronous assertion of rst as well.
+  assign m_tok_valid = beat_valid & ~rst;
+
   // Status
   // page_sent runs on the free clock, so the pulse ends even when the
   // trace stops right after the last beat.
@@ -234,11 +239,11 @@ module lz_trace
     if (rst) begin
       page_sent <= 1'b0;
     end else begin
-      page_sent <= m_tok_valid & m_tok_ready & m_tok_last;
+      page_sent <= beat_valid & m_tok_ready & m_tok_last;
     end
   end
 
-  assign price_busy = engine_busy | (state != IDLE) | pending | m_tok_valid;
+  assign price_busy = engine_busy | (state != IDLE) | pending | beat_valid;
 
   // Choice read data is valid only in the cycle after the read
   a_trace_capture: assert property (@(posedge clk) disable iff (rst)

@@ -300,7 +300,7 @@ module hyrrokkin_lz_tb;
   logic [63:0] stalled_data;
   logic [1:0]  stalled_keep;
   logic        stalled_last;
-  int          reset_edges = 0;
+  int          release_edges = 2;
 
   function automatic void compare_beat();
     page_job page = expected[0];
@@ -328,11 +328,12 @@ module hyrrokkin_lz_tb;
     if (outputs_defined && $isunknown({m_tok_data, m_tok_keep, m_tok_last, m_tok_valid, s_axis_tready}))
       fail($sformatf("unknown core output after reset: m_tok_data %h keep %b last %b valid %b s_axis_tready %b",
                      m_tok_data, m_tok_keep, m_tok_last, m_tok_valid, s_axis_tready));
-    if (!rst_n) begin
-      // The synchronous reset acts at the first edge after the synchronizer
-      // output rises, which at power-up is itself one edge late.
-      if (reset_edges >= (outputs_defined ? 1 : 2) && (m_tok_valid !== 1'b0 || s_axis_tready !== 1'b0))
-        fail($sformatf("core in reset: m_tok_valid %b s_axis_tready %b, both must be low", m_tok_valid, s_axis_tready));
+    if (!rst_n || release_edges < 2) begin
+      // Both ports are low from the fall of rst_n until the synchronizer
+      // releases the core, two edges after rst_n rises, whatever clk did.
+      if (m_tok_valid !== 1'b0 || s_axis_tready !== 1'b0)
+        fail($sformatf("core in reset (edge %0d after rst_n rose): m_tok_valid %b s_axis_tready %b, both must be low",
+                       release_edges, m_tok_valid, s_axis_tready));
       stalled_beat = 0;
     end else begin
       if (m_tok_valid !== 1'b0 && m_tok_valid !== 1'b1) fail("m_tok_valid is unknown");
@@ -359,7 +360,19 @@ module hyrrokkin_lz_tb;
         end
       end
     end
-    reset_edges = rst_n ? 0 : reset_edges + 1;
+    release_edges = rst_n ? release_edges + 1 : 0;
+  end
+
+  // rst_n is asserted asynchronously, so the ports drop with it, also
+  // between clk edges and with clk stopped. A reset that sees no clk edge
+  // still opens the release window and ends a stalled beat.
+  always @(negedge rst_n) begin
+    release_edges = 0;
+    stalled_beat = 0;
+    #0.01;
+    if (m_tok_valid !== 1'b0 || s_axis_tready !== 1'b0)
+      fail($sformatf("rst_n fell: m_tok_valid %b s_axis_tready %b 10 ps later, both must drop with it",
+                     m_tok_valid, s_axis_tready));
   end
 
   // Core reset: the DMA restarts every page that is not closed, and the
@@ -1089,6 +1102,32 @@ module hyrrokkin_lz_tb;
     dma_hold = 0;
     drain("stalled reset");
     check_idle_registers("stalled reset");
+
+    // Token port stalled with m_tok_valid high, and clk stopped through the
+    // whole reset: at the first edges after clk restarts the coder is out of
+    // reset and takes any beat offered.
+    ready_hold_low = 1;
+    dma_hold = 0;
+    enqueue_bytes("stalled at reset, clk stopped", slice_bytes(text, 1500, 400));
+    wait (m_tok_valid === 1'b1);
+    wait_cycles(60);
+    dma_hold = 1;
+    stop_clk(0);
+    #1.0;
+    rst_n = 1'b0;
+    #(RESET_MIN);
+    if (m_tok_valid !== 1'b0 || s_axis_tready !== 1'b0)
+      fail($sformatf("core reset with clk stopped: m_tok_valid %b s_axis_tready %b, both must be low",
+                     m_tok_valid, s_axis_tready));
+    rst_n = 1'b1;
+    #(RESET_MIN);
+    ready_hold_low = 0;
+    start_clk();
+    wait_cycles(300);
+    if (m_tok_valid !== 1'b0) fail("m_tok_valid high after a reset taken with clk stopped");
+    dma_hold = 0;
+    drain("reset with clk stopped");
+    check_idle_registers("reset with clk stopped");
 
     // During page input, with the previous page's tokens leaving
     ready_percent = 30;

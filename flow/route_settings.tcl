@@ -37,17 +37,10 @@ set trunk_ndr clock_trunk
 set trunk_edge_offset 1.5
 
 # SRAM clock pins
+# The least lead over the mean register arrival at the slow corner
 set sram_clock_lead 40.0
 # Drives a macro clock pin (25 fF) behind its gate
 set sram_clock_buffer BUFx4f_ASAP7_75t_SL
-set sram_hang_reach 150.0
-set sram_hang_passes 6
-set sram_lead_tolerance 10.0
-set sram_lead_window 50.0
-set sram_late_weight 4.0
-# r c / 2 of an M5 clock wire after setRC.tcl, in ps per um squared
-set sram_wire_delay 0.0017
-set sram_wire_cost 0.05
 
 # Test inputs as the mode constraints hold them
 set test_input_values {

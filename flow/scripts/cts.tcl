@@ -147,8 +147,8 @@ foreach net [lrange $trunk_nets 0 end-1] {
 # buffer is added behind the gate to drive the macro pin, since the gate's
 # own output is too weak for it, and both are placed beside the pin. The
 # gate's clock input is taken off the tree while the tree is built, so that
-# the builder neither balances it nor buffers below it, and is hung on the
-# tree afterwards.
+# the builder neither balances it nor buffers below it, and is hung on an
+# SRAM branch afterwards.
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set sram_gates {}
 set index 0
@@ -212,170 +212,70 @@ set ::clock_tree_built 1
 read_mode_constraints func [dict get $mode_sdcs func]
 estimate_parasitics -placement
 
-# Ungated tree nets, reached from the tap through buffers alone
-proc tree_nets {root} {
-  set found {}
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![[$inst getMaster] isCore] || [clock_gate_instance $inst]} {
-        continue
-      }
-      set liberty_cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
-      if {![get_property $liberty_cell is_buffer]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# SRAM clock pins
-# Each gate's clock input goes to the tree net that brings its macro's pin
-# closest to the mean register arrival less the lead, so that the SRAMs' 50
-# ps hold needs few delay cells on their inputs. The gate and its buffer
-# stay below that net. Each pass corrects the choice by the arrival
-# measured at the pin.
-set slow_scene func_slow
-
-proc mean_register_arrival {scene} {
-  set total 0.0
-  set registers [register_clock_pins $::core_clock]
-  foreach pin $registers {
-    set total [expr {$total + [clock_arrival $pin $scene]}]
-  }
-  expr {$total / [llength $registers]}
-}
-
+# SRAM branches
+# Every register's clock passes the tap net, so a gate hung on it would slow
+# the whole tree by its wire, and the first-level nets arrive too late to
+# give the SRAM pins their lead. The gates hang instead on branch buffers
+# beside the tap, driven from the tap's input, one for each side of the tap
+# on which gates lie. A buffer for each gate loaded the tap's input so much
+# that the whole tree came about 40 ps later.
 proc iterm_point {iterm} {
   set box [$iterm getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# First hang: the tree net with a pin nearest the gate
-set tree [tree_nets $tap_net]
-set sram_buffers {}
+proc tap_side {x y} {
+  set dx [expr {$x - $::tap_x}]
+  set dy [expr {$y - $::tap_y}]
+  if {abs($dx) > abs($dy)} {
+    return [expr {$dx < 0 ? "west" : "east"}]
+  }
+  return [expr {$dy < 0 ? "south" : "north"}]
+}
+
+set side_gates [dict create]
 foreach entry $sram_gates {
-  lassign $entry iterm gate buffer
-  set input [$gate findITerm CLK]
-  lassign [iterm_point $input] gate_x gate_y
-  set nearest {}
-  foreach net $tree {
-    foreach pin [$net getITerms] {
-      lassign [iterm_point $pin] x y
-      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-      if {$nearest eq {} || $distance < [lindex $nearest 1]} {
-        set nearest [list $net $distance]
-      }
+  set gate [lindex $entry 1]
+  dict lappend side_gates [tap_side {*}[iterm_point [$gate findITerm CLK]]] $gate
+}
+
+set branch_rows {}
+for {set step 1} {[llength $branch_rows] < [dict size $side_gates] && $step < 100} {incr step} {
+  foreach y [list [expr {$tap_y - $step * $row_height}] [expr {$tap_y + $step * $row_height}]] {
+    if {[llength $branch_rows] < [dict size $side_gates] && [free_spot $tap_x $y]} {
+      lappend branch_rows $y
     }
   }
-  $input connect [lindex $nearest 0]
-  lappend sram_buffers [list $iterm $gate]
 }
-estimate_parasitics -placement
-
-# A pin may lead by more than the lead, up to the window above it: a larger
-# lead only moves setup from the paths into the macro, which have hundreds
-# of picoseconds, to the paths out of it. A late pin costs hold on the
-# macro's inputs, so it weighs more.
-proc lead_miss {arrival target} {
-  if {$arrival > $target} {
-    return [expr {$arrival - $target}]
-  }
-  expr {max(0.0, $target - $::sram_lead_window - $arrival)}
+if {[llength $branch_rows] < [dict size $side_gates]} {
+  flow_fail "no free site for [dict size $side_gates] SRAM clock branches beside the tap"
 }
 
-proc lead_cost {arrival target} {
-  expr {[lead_miss $arrival $target] * ($arrival > $target ? $::sram_late_weight : 1.0)}
+# The trunk nets are dont_touch, so the tap's input is opened for the
+# branches alone.
+set tap_input [[[lindex $trunk_insts end] findITerm A] getNet]
+$tap_input setDoNotTouch 0
+set branch_insts {}
+foreach side [dict keys $side_gates] y $branch_rows {
+  set inst [odb::dbInst_create $block $trunk_master sram_branch_${side}_buf]
+  $inst setLocation [dbu $tap_x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $tap_input
+  set net [odb::dbNet_create $block sram_branch_$side]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  foreach gate [dict get $side_gates $side] {
+    [$gate findITerm CLK] connect $net
+  }
+  lappend branch_insts $inst
+}
+$tap_input setDoNotTouch 1
+detailed_placement
+foreach inst $branch_insts {
+  $inst setPlacementStatus FIRM
+  set_dont_touch [$inst getName]
 }
 
-# Moves interact through the loads they shift, so only SRAMs off by more than
-# the tolerance move, and the best pass is kept. A net's distance is taken
-# to its nearest pin other than an SRAM gate, since those move themselves
-# and a gate hung far from the net's own pins would make the net look near.
-set gate_inputs [lmap entry $sram_gates {[lindex $entry 1] findITerm CLK}]
-set best_worst {}
-for {set pass 1} {$pass <= $sram_hang_passes} {incr pass} {
-  set target [expr {[mean_register_arrival $slow_scene] - $sram_clock_lead}]
-  set measured {}
-  set worst 0.0
-  foreach entry $sram_buffers {
-    lassign $entry iterm gate
-    set input [$gate findITerm CLK]
-    set pin_arrival [clock_arrival [get_pins [$iterm getName]] $slow_scene]
-    set through [expr {$pin_arrival - [clock_arrival [get_pins [$input getName]] $slow_scene]}]
-    lappend measured [list $iterm $input $pin_arrival $through]
-    set worst [expr {max($worst, [lead_miss $pin_arrival $target])}]
-  }
-  puts [format "SRAM clocks, pass %d: target %.1f ps, worst miss %.1f ps" $pass $target $worst]
-  if {$best_worst eq {} || $worst < $best_worst} {
-    set best_worst $worst
-    set best_nets [lmap entry $measured {[lindex $entry 1] getNet}]
-  }
-  if {$worst <= $sram_lead_tolerance || $pass == $sram_hang_passes} {
-    break
-  }
-
-  set tree [tree_nets $tap_net]
-  foreach entry $measured {
-    lassign $entry iterm input pin_arrival through
-    if {[lead_miss $pin_arrival $target] <= $sram_lead_tolerance} {
-      continue
-    }
-    lassign [iterm_point $input] gate_x gate_y
-    set best {}
-    foreach net $tree {
-      set nearest {}
-      foreach pin [$net getITerms] {
-        if {[lsearch -exact $gate_inputs $pin] >= 0} {
-          continue
-        }
-        lassign [iterm_point $pin] x y
-        set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-        if {$distance <= $sram_hang_reach && ($nearest eq {} || $distance < [lindex $nearest 1])} {
-          set nearest [list $pin $distance]
-        }
-      }
-      if {$nearest eq {}} {
-        continue
-      }
-      lassign $nearest pin distance
-      set arrival [clock_arrival [get_pins [$pin getName]] $slow_scene]
-      if {$arrival eq {}} {
-        continue
-      }
-      set predicted [expr {$arrival + $sram_wire_delay * $distance * $distance + $through}]
-      set cost [expr {[lead_cost $predicted $target] + $sram_wire_cost * $distance}]
-      if {$best eq {} || $cost < [lindex $best 0]} {
-        set best [list $cost $net]
-      }
-    }
-    set net [lindex $best 1]
-    if {$net ne [$input getNet]} {
-      $input disconnect
-      $input connect $net
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-foreach entry $sram_buffers net $best_nets {
-  set input [[lindex $entry 1] findITerm CLK]
-  if {$net ne [$input getNet]} {
-    $input disconnect
-    $input connect $net
-  }
-}
 set hang_report {}
 foreach entry $sram_gates {
   lassign $entry iterm gate buffer
@@ -396,7 +296,7 @@ puts $out "Trunk: [llength $trunk_insts] buffers ($trunk_cell), [format %.1f $tr
 close $out
 trunk_report func $clock_file
 set out [open $clock_file a]
-puts $out "SRAM clock buffers and the tree nets of their gates' inputs (target lead [format %.0f $sram_clock_lead] ps at $slow_scene)"
+puts $out "SRAM clock buffers and the branch nets of their gates' inputs"
 puts $out [join $hang_report \n]
 puts $out ""
 close $out
@@ -413,6 +313,17 @@ dict for {scene figures} $core_figures {
   }
   if {$last - $first > $clock_skew_limit} {
     lappend failures [format "skew %.1f ps at %s over %.0f ps" [expr {$last - $first}] $scene $clock_skew_limit]
+  }
+}
+
+# The lead covers the macros' hold time without delay cells on their inputs.
+set slow_scene func_slow
+set slow_mean [lindex [dict get $core_figures $slow_scene] 2]
+foreach pin [sram_clock_pins] {
+  set lead [expr {$slow_mean - [clock_arrival $pin $slow_scene]}]
+  if {$lead < $sram_clock_lead} {
+    lappend failures [format "%s leads the registers by %.1f ps at %s, under %.0f ps" \
+      [get_full_name $pin] $lead $slow_scene $sram_clock_lead]
   }
 }
 if {[llength $failures] > 0} {

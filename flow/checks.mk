@@ -19,7 +19,7 @@ MACRO_MODELS ?= $(sort $(wildcard macros/*.v))
 CLOCK_GATE_MODEL ?= tb/cells/ICGx1_ASAP7_75t_L.sv
 
 SIGNOFF_CHECKS := gds_layers track_share vt_share outline power_sources spare_reach xprop_sim clock_ratio_1ghz \
-  scan_shift clock_report
+  scan_shift clock_report reset_ports
 
 .PHONY: signoff_checks power_sources_file $(SIGNOFF_CHECKS)
 
@@ -154,6 +154,20 @@ clock_report_$(1)_$(2):
 clock_report: clock_report_$(1)_$(2)
 endef
 $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_report_rule,$(mode),$(corner)))))
+
+# Stream ports after rst_n falls, through the reset synchronizer's clear arc,
+# at every corner
+RESET_PORTS_DB ?= $(FINAL_DEF)
+
+define reset_ports_rule
+.PHONY: reset_ports_$(1)
+reset_ports_$(1):
+	$$(call run_check,reset_ports,env CHECK_DB=$$(RESET_PORTS_DB) CHECK_SDC=constraints/func.sdc CHECK_CORNER=$(1) \
+	  CHECK_SPEF=$$(wildcard $$(SIGNOFF_PARASITICS)/$$(CLOCK_SPEF_$(1)).spef) CHECK_SIGNOFF_REPORT=$$(SIGNOFF_REPORT) \
+	  $$(LAYOUT) flow/checks/reset_ports.tcl,reset_ports_$(1))
+reset_ports: reset_ports_$(1)
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call reset_ports_rule,$(corner))))
 
 # Power by unit and kind from the sign-off run's power and activity, with
 # each SRAM's ce duty and each clock gate's enable duty on the workload.

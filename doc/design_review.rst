@@ -26,7 +26,10 @@ and rows V1 to V3 from an independent review of the specification, the
 plan and the gated RTL, which ran its own bench with faults put into copies
 of the RTL. That review found the enables of all 13 gates high in every
 read and write cycle, and every capture of read data in the cycle after its
-read.
+read. Rows K1 to K4 come from release 2.3: K1 is the fault that started it,
+and K2 to K4 come from an independent review of the port gating and of the
+SRAM clock branches that the new layout needed, which reran the clock-tree
+stage on the same placement before and after the change.
 
 .. list-table::
    :header-rows: 1
@@ -529,3 +532,53 @@ read.
      - low
      - The text is corrected.
      - none beyond the text
+   * - K1
+     - ``s_axis_tready`` and ``m_tok_valid`` were flops cleared only by
+       the synchronous reset, the trace's on its gated clock, so they
+       stayed high after ``rst_n`` fell until a ``clk`` edge. With ``clk``
+       stopped through a reset, a held token beat was still offered at the
+       first edges after restart, while the coder had already left reset
+       with ``rst_n``, and a DMA beat counted as accepted was dropped.
+     - high
+     - Both ports are gated with ``rst`` from ``u_core_rst_sync``, which
+       rises as ``rst_n`` falls. STATUS bits 1 and 2 read the gated ports.
+     - the locked bench's port monitor and its ``reset_core`` run with
+       ``clk`` stopped; the four-state run's checks through both resets
+   * - K2
+     - The asynchronous drop runs through the synchronizer's clear arc,
+       which the timer does not follow by default, so no check timed it and
+       the timing models carry no arc for it. On the routed layout it takes
+       376 ps to ``s_axis_tready`` and 433 ps to ``m_tok_valid`` at SS: a
+       coder that counted a handshake at an edge 300 ps after ``rst_n``
+       fell would close a page that the DMA then sends again.
+     - medium
+     - The interface bounds the drop at 1 ns after ``rst_n`` falls, the
+       integration notes say that a DMA or coder on the core reset takes no
+       transfer while ``rst_n`` is low, and an own check times the drop
+       with the clear arcs in.
+     - ``make reset_ports`` at every corner, in ``make signoff``; seen
+       failing on release 2.2's layout (no path through the clear)
+   * - K3
+     - About 35 to 50 ps of each SRAM branch is wire, which does not speed
+       up at FF, while the register tree is nearly all cells, so the leads
+       fall from 47 to 70 ps at SS to 27 to 49 ps at FF. Before repair 37
+       macro inputs fail hold at FF (``u_history.bank_addr[1][0]`` at
+       -7.7 ps), and the repair puts a hold buffer on 86 of the 1,711
+       macro input pins, where the gates hung on the tap net needed none.
+     - medium
+     - None in the layout: the tap net cost the insertion limit, and a
+       buffer for each gate or one for all were worse (specification,
+       Core clock tree). The 86 cells are 0.2% of the instances against
+       the plan's risk of about four a pin, and hold is signed off. The
+       specification gives the count and the cause.
+     - run r33: hold buffers on macro inputs counted on the final layout,
+       and sign-off's hold at FF
+   * - K4
+     - The clock-tree stage judges the SRAM lead at SS only, on the
+       placement estimate, and the leads at FF are 21 ps lower on every
+       macro, so the stage passes leads that cost hold buffers.
+     - low
+     - None beyond K3: the lead at SS bounds the setup side, and the
+       buffers that a short lead at FF costs are counted in the run record
+       rather than prevented.
+     - run r33

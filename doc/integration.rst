@@ -282,6 +282,18 @@ page. Without this rule a reset in mid-page would splice the rest of one page
 onto the next, or let the coder close a cut page with another page's last
 beat. An APB reset alone needs nothing from the DMA or the coder.
 
+``s_axis_tready`` and ``m_tok_valid`` fall within 1 ns of ``rst_n``
+falling, with or without ``clk``, and stay low until two ``clk`` edges after
+``rst_n`` rises. The drop comes through the asynchronous clear of the core
+reset synchronizer and is not a clocked path, so the port budgets do not
+cover it and the timing models carry no arc for it. It takes 376.4 ps to
+``s_axis_tready`` and 433.0 ps to ``m_tok_valid`` at the slow corner
+(``make reset_ports``, run r33). A DMA or coder that shares the core reset
+must therefore take no transfer at a ``clk`` edge while ``rst_n`` is low,
+which a flop with an asynchronous reset does by itself. One that samples
+the reset synchronously instead must not count a handshake at an edge less
+than 1 ns after ``rst_n`` falls.
+
 
 Port budgets
 ============

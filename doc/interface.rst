@@ -343,8 +343,8 @@ reset has an effect.
 A core reset alone drops the page in progress and its unsent tokens, returns
 the price tables to their defaults, and clears ERROR, PAGES, the head table's
 word-valid flops and all control state. ``s_axis_tready`` and ``m_tok_valid``
-fall as ``rst_n`` falls, whether or not ``clk`` runs, and stay low until the
-core's synchronizer releases it. After release
+fall within 1 ns of ``rst_n`` falling, whether or not ``clk`` runs, and stay
+low until the core's synchronizer releases it. After release
 the next beat accepted is byte 0 of a new page. The core is released two
 ``clk`` edges after ``rst_n`` rises, and the APB side ends accesses with
 ``apb_pslverr`` up to the third ``pclk`` edge after. An access that starts before the core is released

@@ -630,19 +630,43 @@ insertion delay came to 388 to 438 ps, against 276 to 307 ps with SLVT, which
 costs under 1% of the instances. ``apb_clk`` has its own tree of about 40 ps
 from the south edge.
 
-The SRAM clock pins hang on the register tree about 40 ps above its leaves.
-Each macro's clock passes its wrapper's gate and a clock buffer beside the
-pin (section Power), and the flow moves the gate's clock input up the tree
-until the pin leads the mean register arrival by about 40 ps. Our clock
-report gives each macro's insertion, lead and clock-pin slew at every
-corner, and fails where a macro clock pin has no gate on its path. Hanging the 25 fF SRAM clock pins directly on inner
-tree nets instead gave 414 ps of insertion and 122 ps of skew.
-A macro needs 55 ps of hold after its clock (50 ps plus the 10% derate). With
-its clock 40 ps early, the register that drives a macro input adds its own
-clock-to-output and wire delay to those 40 ps, which meets the hold without
-delay buffers on the 1,698 macro input pins. The cost is 40 ps of setup on the
-paths into the macros, which start at registers and have room in the
-four-cycle step. The paths out of the macros gain the same 40 ps.
+The SRAM clock pins lead the mean register arrival by at least 40 ps at
+the slow corner. Each macro's clock passes its wrapper's gate and a clock
+buffer beside the pin (section Power), and the gates take their clock from
+three branch buffers beside the tap, driven from the tap's input in
+parallel with the tap itself: one for the history banks and the head table
+to the west, one for the tree banks and a match list to the north, and one
+for the other match list and the choices to the east. The register tree
+carries no SRAM load, and the clock-tree stage fails where a macro pin leads
+by less than 40 ps at the slow corner. Our clock report gives each macro's
+insertion, lead and clock-pin slew at every corner, and fails where a macro
+clock pin has no gate on its path.
+
+We tried two other places for the gates. Hung on the tap net, where the
+first-level nets came too late for the lead, 11 gates loaded the root of
+every register's clock with their wires, and the tree came 47 ps later
+(351.9 ps of insertion at SS on the flow's estimate, over the limit). A
+branch buffer for each gate loaded the tap's input with 13 buffer inputs
+and cost 40 ps the same way, and a single branch buffer for all 13 was too
+slow on its long wire (leads of 19 to 39 ps). Hanging the 25 fF SRAM clock
+pins directly on inner tree nets, before the gates existed, gave 414 ps of
+insertion and 122 ps of skew.
+
+A macro needs 50 ps of hold after its clock (the timer scales delays, not
+checks, by the 10% derate). With its clock 40 ps early, the register that
+drives a macro input adds its own clock-to-output and wire delay to those
+40 ps, which meets the hold without delay buffers on most of the 1,711
+macro input pins. The cost is the lead's setup on the paths into the
+macros, which start at registers and have room in the four-cycle step. The
+paths out of the macros gain the same time.
+
+The lead shrinks at the fast corner, because about 35 to 50 ps of each
+branch is wire, which does not speed up with the cells, while the register
+tree below the tap is nearly all cells. In run r33 the leads are 47 to
+70 ps at SS but 27 to 49 ps at FF, and the repair puts a hold buffer on 86
+macro input pins (61 of them on the head table), where the gates hung on the tap
+net needed none. We keep the branches, since the tap net cost the
+insertion limit, and the 86 cells are well inside the size estimate.
 
 Clock gates and crossings
 -------------------------
@@ -911,10 +935,9 @@ The gate's ICGx1 output cannot drive a 25 fF macro clock pin with a sharp
 edge, so the clock-tree stage adds a clock buffer (BUFx4f) behind each gate
 and places gate and buffer beside the macro's clock pin, outside its halo.
 While the tree is built, the gate's clock input is off the tree. The stage
-then hangs it on the tree net that brings the macro pin about 40 ps ahead
-of the mean register arrival, as it did with the macro's own leaf buffer in
-2.1. The gate and buffer add their delays to the path, so the gate hangs
-higher in the tree than the 2.1 buffer did.
+then hangs it on the SRAM branch buffer for its side of the tap (Core clock
+tree), which brings the macro pin at least 40 ps ahead of the mean register
+arrival.
 
 
 Power grid

@@ -357,13 +357,13 @@ handoff: handoff_views
 # HANDOFF_ARC_LIMIT (5 ps) of the earlier release at both corners unless
 # HANDOFF_CHANGED_ARCS names a file that lists it with its cause, one arc a
 # line as "pin related-pin timing-type cause" (patterns with * and ?). The
-# file of release 2.2 lists the arcs that the gated base moves against
-# release 2.1. Every view file is also compared byte for byte, and those
+# default file lists the arcs that release 2.3's new layout moves against
+# release 2.2.2. Every view file is also compared byte for byte, and those
 # named in HANDOFF_SAME_FILES must be equal. For a release of new views on
 # the same layout, give HANDOFF_CHANGED_ARCS= HANDOFF_ARC_LIMIT=0
 # HANDOFF_SAME_FILES="$(HANDOFF_LAYOUT_VIEWS)".
 HANDOFF_REFERENCE ?=
-HANDOFF_CHANGED_ARCS ?= flow/handoff_changed_arcs.txt
+HANDOFF_CHANGED_ARCS ?= flow/handoff_changed_arcs_relayout.txt
 HANDOFF_ARC_LIMIT ?= 5
 HANDOFF_SAME_FILES ?=
 HANDOFF_LAYOUT_VIEWS := $(notdir $(HANDOFF_DEF) $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_LEF) $(HANDOFF_SPEFS) \

@@ -7,8 +7,8 @@ the page DMA on its west side and the entropy coder on its east side, with
 the controller's APB on its south side. It is delivered as one flat hard
 block, ``hyrrokkin_lz``, on the seven-layer ASAP7 stack. The ports and
 registers are specified in the interface specification. These notes cover
-what the engine tile must provide and expect. Figures come from run r26,
-the sign-off of release 2.2's layout at 1 GHz, unless a line names another
+what the engine tile must provide and expect. Figures come from run r33,
+the sign-off of release 2.3's layout at 1 GHz, unless a line names another
 run.
 Figures that rest on the SRAMs' typical-only views or on the specification's macro power are
 estimates.
@@ -58,9 +58,9 @@ the routed design by our own clock report:
 ====== ================= ======== ===================
 Corner Insertion delay   Skew     SRAM clock pins
 ====== ================= ======== ===================
-SS     310.6 ps          34.9 ps  192.6 to 250.9 ps
-TT     246.3 ps          31.1 ps  153.8 to 197.5 ps
-FF     212.4 ps          29.1 ps  132.7 to 168.9 ps
+SS     277.2 ps          24.4 ps  198.0 to 220.0 ps
+TT     223.9 ps          20.4 ps  160.1 to 181.5 ps
+FF     197.0 ps          19.7 ps  140.0 to 161.4 ps
 ====== ================= ======== ===================
 
 The port budgets count from the mean register arrival, so a tile that taps
@@ -78,6 +78,59 @@ has ``clk`` at 1 GHz against 250 MHz, and ``make bridge_proof`` leaves both
 clocks free. With ``clk`` stopped and ``rst_n`` high, register accesses
 wait with ``apb_pready`` low until ``clk`` runs. In scan shift one 100 MHz
 clock drives both ``clk`` and ``pclk``.
+
+
+Release 2.3
+===========
+
+Release 2.3 is a new layout of the same tile, a new mask set, whose RTL
+drops ``s_axis_tready`` and ``m_tok_valid`` with the asynchronous assertion
+of the core reset (Core reset, DMA and coder). In 2.2 both ports stayed
+high after ``rst_n`` fell until the next ``clk`` edge, so with ``clk``
+stopped through a reset a held token beat was still offered after the
+restart, to a coder that had already left reset. The tile keeps 2.2's
+outline, 465 pins, pin order, abstract and bump list, and the ID stays
+0x4C5A_0002, since the registers are the same (``make handoff_compare``
+against 2.2.2's views built from its commit, run r33). What changes for the
+tile:
+
+* Power on the sustained workload is 29.1 mW at the typical corner (2.2:
+  28.8 mW), and the static drop 1.59% / 1.77% on VDD / VSS (2.2: 1.56% /
+  1.60%), both estimates.
+* Every timing arc of the views moves, since the block is synthesized,
+  placed and routed anew. The SRAM clock gates now hang on branch buffers
+  beside the tap instead of the tap net, so the core clock's insertion at
+  slow falls from 310.6 ps to 277.2 ps. ``m_tok_valid`` now passes the
+  reset gate and a few more cells, so the token outputs' clock to output
+  rises, inside the 450 ps budget (sign-off's setup slack on
+  ``m_tok_valid`` is 208.7 ps at SS, and 179.6 ps on ``s_axis_tready``,
+  whose worst path now starts at the reset synchronizer). The ``apb_clk``
+  tree is deeper (131.5 ps of mean arrival at slow against 70.1 ps), which
+  moves the APB arcs.
+  ``flow/handoff_changed_arcs_relayout.txt`` lists the arcs by interface,
+  and at the ports' own loads and slews (``make handoff_ports``) they read:
+
+=============================== ============ ============ ============ ============
+Group, worst over its ports     2.2 slow     2.3 slow     2.2 fast     2.3 fast
+=============================== ============ ============ ============ ============
+page input setup                -32.0 ps     21.3 ps      -40.8 ps     -17.1 ps
+page input hold                 215.6 ps     195.9 ps     158.3 ps     155.5 ps
+``s_axis_tready`` clock to out  525.1 ps     447.9 ps     327.0 ps     295.7 ps
+token outputs clock to out      453.0 ps     564.9 ps     285.1 ps     348.0 ps
+``m_tok_ready`` setup           102.8 ps     89.4 ps      18.5 ps      7.7 ps
+APB inputs setup                208.8 ps     241.7 ps     115.2 ps     123.1 ps
+APB inputs hold                 5.5 ps       68.7 ps      17.1 ps      62.8 ps
+APB outputs clock to out        292.2 ps     369.1 ps     167.6 ps     219.6 ps
+=============================== ============ ============ ============ ============
+
+The figures count from the edge at the ``clk`` or ``pclk`` pin, at a clock
+transition of 20 ps and an input transition of 15 ps. The tile's timing
+must be run again on the 2.3 views.
+
+Software cannot tell 2.2 and 2.3 apart by their registers. The views tell
+them apart: the 2.3 netlist holds the SRAM branch buffers
+``sram_branch_west_buf``, ``sram_branch_north_buf`` and
+``sram_branch_east_buf``, and its models carry the arcs above.
 
 
 Release 2.2.2
@@ -339,7 +392,8 @@ the budgets of the table above count from that arrival. A timer that takes
 the reference arrival from the capture side of the check, with
 reconvergence credit, reads every output group 14 to 31 ps lower, setup
 and hold alike (``s_axis_tready`` setup at SS: 97.6 ps against sign-off's
-127.6 ps), and must be told to read the reference as sign-off does.
+127.6 ps, run r29 on release 2.2's layout), and must be told to read the
+reference as sign-off does.
 
 Sign-off counts at each corner from the register nearest the mean arrival
 of its clock there, a different one at each corner. The hand-off files name
@@ -348,16 +402,17 @@ to those of sign-off's registers at all three corners, on sign-off's
 parasitics. The last column is the largest gap, early or late, at any
 corner:
 
-========= ============ ================================================= ===========
-Mode      Clock        Reference pin                                     Largest gap
-========= ============ ================================================= ===========
-``func``  ``core_clk`` ``u_price_engine.window[696]$_DFF_P_/CLK``        1.61 ps
-``func``  ``apb_clk``  ``u_apb_regs.read_data[17]$_DFFE_PP_/CLK``        0.04 ps
-``shift`` ``scan_clk`` ``u_price_engine.window[1040]$_DFF_P_/CLK``       1.42 ps
-========= ============ ================================================= ===========
+========= ============ ========================================================================= ===========
+Mode      Clock        Reference pin                                                             Largest gap
+========= ============ ========================================================================= ===========
+``func``  ``core_clk`` ``u_price_engine.g_lane[0].g_used.u_lane.offer_distance[10]$_DFF_P_/CLK`` 1.44 ps
+``func``  ``apb_clk``  ``u_apb_regs.held_wdata[8]$_DFFE_PP_/CLK``                                0.00 ps
+``shift`` ``scan_clk`` ``u_price_tables.g_entry[240].value[7]$_SDFF_PP1_/CLK``                   0.42 ps
+========= ============ ========================================================================= ===========
 
-Both ``core_clk`` and ``scan_clk`` references sit below a clock gate of the
-price engine, as do sign-off's registers at TT and FF in each mode. Each
+Both the ``core_clk`` and the ``scan_clk`` reference sit below a clock
+gate (a price lane's and a table entry's), as do sign-off's registers in
+``shift`` and at TT and FF in ``func``. Each
 file lists the pin's arrivals and those of sign-off's register at every
 corner. Release 2.2.1 took the ``shift`` reference from the registers below
 no gate (2.27 ps gap), since the kit's gate view hid the others.
@@ -367,13 +422,13 @@ ICG cells carry their open clock arc (CLK to GCLK, falling) under the
 condition ``(ENA) + (!ENA * SE)``, beside a closed arc under
 ``(!ENA * !SE)`` and an unconditional rising arc. With ``scan_en`` held at
 1 by case analysis, the OpenSTA release that sign-off runs passes no rising
-edge through such a gate, so the 8,362 registers below the 359 gates go
+edge through such a gate, so the registers below the 359 gates go
 untimed, the reference pin among them. Sign-off reads the open arc without
 its condition. A timer of the tile must time these registers the same way,
 for example by loading, in place of the kit's sequential libraries, copies
 whose ICG open arc has no ``when`` or ``sdf_cond``, as
 ``flow/scripts/handoff_gate_view.py`` writes them from the kit. With the
-kit's view, ``shift`` at the slow corner times 6,930 of sign-off's 25,694
+kit's view, ``shift`` at the slow corner times 6,958 of sign-off's 25,694
 setup endpoints and fails the read-back. The router's own timer was seen
 to time the gated registers with the kit's view.
 
@@ -392,10 +447,10 @@ unconditional) and the SDC read by an interpreter that knows only SDC
 commands. It compares the setup and hold WNS and each port group's worst
 slack with sign-off's run on the same layout, at 2 ps, and fails where it
 times fewer endpoints than sign-off or leaves a loaded driver without
-parasitics. On release 2.2.2's views every figure is within 1.57 ps in
+parasitics. On release 2.3's views every figure is within 1.44 ps in
 both modes at every corner, and the endpoints are sign-off's exactly
 (25,799 setup and 25,790 hold in ``func``, 25,694 and 25,685 in ``shift``,
-run r31).
+run r33).
 
 Release 2.2.1's read-back failed on 43 of 120 figures (run r29), because
 its SPEF were the flow's extraction and because the kit's gate view left
@@ -416,14 +471,14 @@ every engine at the same phase, which an engine pitch that is a multiple of
 
 Rails run on M1 and M2, and straps on M5, M6 and M7. The grid takes 12.8%
 of the M6 tracks and 25.8% of the M7 tracks. On the sustained workload at
-1 GHz the block draws 28.8 mW at the typical corner (61.5 mW in release
+1 GHz the block draws 29.1 mW at the typical corner (61.5 mW in release
 2.1), 17.4 mW of it in the SRAMs, whose power comes from their Liberty
 views and the specification's estimates, so power and drop are estimates.
 Held in reset with ``clk`` running, the block draws no macro clock power.
-The block's static drop from the points down is 1.56% (10.9 mV) on VDD and
-1.60% (11.2 mV) on VSS, against 3% per rail (2.1: 2.66% and 2.67%). Since
+The block's static drop from the points down is 1.59% (11.2 mV) on VDD and
+1.77% (12.4 mV) on VSS, against 3% per rail (2.1: 2.66% and 2.67%). Since
 the drops of the two levels add, the tile's grid must bring the points to
-within 1.44% of the supply on VDD and 1.40% on VSS for a chip limit of 3%.
+within 1.41% of the supply on VDD and 1.23% on VSS for a chip limit of 3%.
 
 
 Scan
@@ -508,10 +563,10 @@ Sign-off extracts in OpenROAD from the kit's rules after setting the via
 resistances (17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6). The
 flow's own extraction, which closure and the timing repair use, leaves the
 vias at 0 ohm and reads more capacitance on some nets (28% on an APB port
-net sampled), so on it the core clock reaches its registers 9.0 ps later at
-SS than on sign-off's. The kit's rules hold a single model, so the three SPEF files contain the same
+net sampled), so on it the core clock reached its registers 9.0 ps later at
+SS than on sign-off's (run r31, on release 2.2's layout). The kit's rules hold a single model, so the three SPEF files contain the same
 parasitics. They annotate every net of the delivered netlist that has a
-load. The 110 nets without an entry have no wire (an unused input port or
+load. The 112 nets without an entry have no wire (an unused input port or
 an unloaded output). The delivered netlist is sign-off's own netlist with
 the 11,868 tap cells added. Tap cells have no signal pin and no timing
 view, so a timer makes them empty black boxes and no net or arc changes.

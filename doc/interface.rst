@@ -162,8 +162,8 @@ The ID revision is that of the register set. Revision 1 (0x4C5A_0001) is
 the set of releases 1.0 to 2.0, where STATUS bits 1 and 2 read 0, so an
 idle block reads 0. Revision 2 (0x4C5A_0002) adds STATUS bits 1 and 2. The
 shipped tile of release 2.1 (revision 1's base layers with a metal-only
-change) and the new base of release 2.2 both read revision 2, since software
-sees the same registers on both. The integration notes say how the two tiles
+change) and the new bases of releases 2.2 and 2.3 all read revision 2,
+since software sees the same registers on each. The integration notes say how the tiles
 are told apart.
 
 PRICE[i] for i = 0 to 255 is LIT[i], for i = 256 to 316 is LEN[i - 256] and

@@ -8,8 +8,9 @@ the fast corner. Overflow is global routing's, and DRC counts sign-off's
 violations.
 
 ``signoff.csv`` is generated: ``signoff run signoff/hyrrokkin_lz.toml
---record`` writes its rows, from the whole sign-off of run r26 (release
-2.2, 1.000 ns), and later runs are held to its figures. Release 2.1
+--record`` writes its rows, from the whole sign-off of run r33 (release
+2.3, 1.000 ns), and later runs are held to its figures. Release 2.2
+recorded r26's in the file at its commit. Release 2.1
 recorded r20's and, for its ECO configuration, r21's, and release 2.0
 r16's, in the file at their commits. Releases 1.0 to 1.2
 recorded theirs at 1.111 ns, in the file at their commits. The record of
@@ -365,3 +366,15 @@ each run is in the file named in the first column.
      - 0
      - as r26
      - as r26
+   * - `r33_reset_ports_layout.rst <r33_reset_ports_layout.rst>`_
+     - 0c4fad0
+     - stream ports gated with the core reset, SRAM clock branches beside
+       the tap; GDS, whole sign-off with ``--record``, SIGNOFF PASS;
+       hand-off views and compare with 2.2.2
+     - +68.6
+     - 0
+     - +5.5
+     - 18
+     - 0
+     - 46,242 synthesized, 53,486 placed without fill (1,040 spares)
+     - 8,980 cells, 23,986 macros

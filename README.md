@@ -12,7 +12,7 @@ at M7, clocked at 1 GHz, with its APB register port in a clock of its own
 
 ![Floorplan of the routed design](doc/images/floorplan.png)
 
-The picture shows the routed layout of release 2.2 (run r26), drawn from
+The picture shows the routed layout of release 2.3 (run r33), drawn from
 the final database by `make floorplan_picture`, with the macros labelled by
 function and the cells shaded by unit: the history banks and the head table
 on the west, the four tree banks in the middle with the walker's logic below
@@ -21,98 +21,68 @@ east, with the choices and the trace at the east edge. The 52 spare groups
 are the small green squares on a grid, in the channels between the macros
 too.
 
-**Release 2.2.2 hands over release 2.2's layout with the parasitics that
-sign-off timed, and views built on them.** The layout, DEF, GDS, database,
-abstract, netlist and bumps are those of 2.2, and the figures below are
-still those of its sign-off, run r26. `make signoff` on a fresh clone
-rebuilds that layout byte for byte and gives `SIGNOFF PASS` (run r32).
-What 2.2.2 changes:
+**Release 2.3 is a new layout of the same tile that drops `s_axis_tready`
+and `m_tok_valid` with the asynchronous assertion of the core reset.**
+`make signoff SIGNOFF_ARGS=--record` at commit 0c4fad0 (run r33) gave
+`SIGNOFF PASS hyrrokkin_lz: 28 passed` with every own check passing, and
+`make handoff` built and read back every view. What 2.3 changes, against
+release 2.2:
 
-- the SPEF of each corner is the extraction that sign-off's run made of the
-  final layout, copied only from a run whose report names the same final
-  DEF; the flow's own extraction, which closure uses, stays as it was;
-- the timing models and the hand-off timing reports are rebuilt on those
-  SPEF; against 2.2.1's views every model arc moves (by up to 19.8 ps at
-  the slow corner, since the clock trees are faster on sign-off's
-  extraction), each listed with its cause in
-  `flow/handoff_changed_arcs_parasitics.txt`;
-- the hand-off SDC read-back times `shift` through the clock gates, with
-  copies of the kit's sequential libraries whose gate clock arc carries no
-  condition (`flow/scripts/handoff_gate_view.py`), and fails where it times
-  fewer endpoints than sign-off; the `shift` SDC names a new reference pin,
-  1.42 ps from sign-off's registers at most;
-- `make handoff` checks each SPEF against sign-off's run and the delivered
-  netlist against the one sign-off wrote (they differ only in the 11,868
-  tap cells, which have no signal pin), and its read-back now passes: every
-  figure within 1.57 ps of sign-off in both modes at every corner.
+- both stream ports are gated with the core reset synchronizer's output,
+  so they fall within 1 ns of `rst_n` falling whether or not `clk` runs
+  (376.4 ps and 433.0 ps at the slow corner, `make reset_ports`); before,
+  they stayed high until the next `clk` edge, and with `clk` stopped
+  through a reset a held token beat was offered again after the restart;
+  STATUS bits 1 and 2 read the gated ports;
+- the locked testbench is the one that checks this, and the four-state run
+  checks both ports through a reset from an unknown start and through a
+  second reset with `clk` stopped, at 1.000 ns;
+- the SRAM clock gates hang on three branch buffers beside the clock tap
+  instead of on the tap net, which takes their load off the register tree:
+  insertion at SS falls from 310.6 ps to 277.2 ps, and the lead at FF
+  costs hold buffers on 86 macro input pins (specification, Core clock
+  tree);
+- the tile keeps 2.2's outline, 465 pins, pin order, abstract, bumps and
+  ID; every timing arc moves (`flow/handoff_changed_arcs_relayout.txt`,
+  integration notes, Release 2.3).
 
-Release 2.2.1 (278834f) handed over the same layout with plain SDC files
-whose port delays name their reference pin, and with its read-back failing
-on 2.2's parasitics (runs r29, r30).
-
-**Release 2.2 is a new base of the same tile that gates every SRAM clock,
-and carries release 2.1's register set in its RTL.** `make signoff` at
-commit cb29208 (run r26) gave `SIGNOFF PASS hyrrokkin_lz: 28 passed` at
-1.000 ns with every own check passing, and the block draws 28.76 mW on the
-sustained workload, against 61.48 mW for release 2.1 and the goal of at
-most 40.0 mW.
-
-Release 2.2 changes, against 2.1:
-
-- every SRAM wrapper (`lz_sram_sp`) gates its macro's clock with the
-  registered `ce`, so a macro sees an edge only in the cycles in which it
-  is read or written; the SRAM clock pins fall from 34.97 mW to 3.03 mW at
-  a mean ce duty of 0.087 (`make power_breakdown`, runs r24 and r26);
-- the clock-tree stage puts a clock buffer behind each gate, places both
-  beside the macro's clock pin and hangs the gate so that the macro keeps
-  its lead over the register leaves; the clock report fails on a macro
-  clock pin without a gate;
-- assertions at every capture of SRAM read data, on the read muxes and on
-  each gate take over the check that the macro models made before, each
-  seen to fail on its fault (`make gate_controls`);
-- STATUS[1] (`m_tok_valid`), STATUS[2] (`s_axis_tready`) and ID
-  0x4C5A_0002, which release 2.1 added by a metal-only change, are in the
-  RTL, and the locked bench is 2.1's with its `status` run; the ID revision
-  is now that of the register set, so 2.1 and 2.2 read the same ID;
-- the metal-only ECO's files, configuration and targets leave main, since
-  release 2.1 keeps them at its commit;
-- the tile keeps 2.1's outline, 465 pins, pin order and bumps; every timing
-  arc moves with the new netlist and clock tree
-  (`flow/handoff_changed_arcs.txt`, `make handoff_ports`), and the static
-  drop falls to 1.56% / 1.60%.
-
-Release 2.2.1 (278834f), 2.2 (4fcd64c), 2.1 (8061615), 2.0 (9b61d22) and
-the releases before them, 1.0 (e8c8d0f), 1.1 (712fcf0) and 1.2 (5b8a4ef),
-stay buildable from their commits. Nothing stands in `signoff/pending`.
+Release 2.2.2 (dbcb88c) handed over release 2.2's layout with sign-off's
+parasitics and views built on them, and 2.2.1 (278834f) the same layout
+with plain hand-off SDC files. Release 2.2 (4fcd64c) gated every SRAM
+clock and brought power from 61.48 mW to 28.76 mW. These, 2.1 (8061615),
+2.0 (9b61d22) and the releases before them, 1.0 (e8c8d0f), 1.1 (712fcf0)
+and 1.2 (5b8a4ef), stay buildable from their commits. Nothing stands in
+`signoff/pending`.
 
 ## Targets
 
-Figures come from run r26 at commit cb29208, unless the row names another
+Figures come from run r33 at commit 0c4fad0, unless the row names another
 run. Figures that touch the SRAMs rest on their typical-only views, and
 power and static drop on the macros' estimated power, so those are
 estimates.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 1.000 ns, slack >= 0 | +35.4 ps (`scan_out[2]` in `func`), +65.1 ps between registers | r26 |
-| Hold at FF, both modes | slack >= 0 | +8.3 ps `func` and `shift` | r26 |
-| Scan shift at 100 MHz, setup at SS | slack >= 0 | +4,657 ps (reset recovery +697 ps) | r26 |
-| Throughput, sustained workload | <= 36 cycles per position | 13.14, or 76.1 MB/s at 1 GHz (bench run workload) | r26 |
-| Power on the workload, TT (estimate) | <= 40.0 mW | 28.76 mW, 17.41 mW of it in the SRAMs (2.1: 61.48 mW) | r26 |
-| `core_clk` insertion delay, every corner | <= 350 ps | 310.6 / 246.3 / 212.4 ps at SS / TT / FF | r26 |
-| `core_clk` skew, every corner | <= 80 ps | 34.9 / 31.1 / 29.1 ps | r26 |
-| SRAM clock pins | each behind a gate, leading the registers | 13 of 13 gated; lead 40 to 99 ps at SS, 29 to 65 ps at FF; pin slew 54 ps at most | r26 |
-| Outline | 1.6:1, 48% start | 328.320 x 205.200 um, 1.6000, 47.98% (67,371 um2 die) | r26 |
-| Pins and bumps of the tile | as release 2.1 | outline, 465 pins, pin order, abstract and bump list equal to 2.1's | r26 |
-| Scan chains | 8, lengths within 10% | 8 chains of 1,478 to 1,479 flops; the 52 spare flops off the chains | r26 |
-| SLVT share of instances | <= 28% | 2.13% (1,136 of 53,383) | r26 |
-| Grid share of tracks | M7 <= 30%, M6 <= 15% | M7 25.8%, M6 12.8% | r26 |
-| Static IR drop per rail (estimate) | <= 3% | VDD 1.56% (10.9 mV), VSS 1.60% (11.2 mV) | r26 |
-| No shape on M8, M9, V7, V8 | none | none | r26 |
-| DRC and LVS | clean | 0 violations in every draw; 20 draws checked 440 of 693 windows; LVS clean | r26, r27 |
-| Spare cells within reach | every standard cell within 40 um of a group | 30.65 um at most, 52 groups | r26 |
-| Register port at any clock ratio | correct for any ratio and phase | bench run `clock_ratio` passes, and at 1 GHz in place of 900 MHz (`make clock_ratio_1ghz`); `make bridge_proof` proved; both controls fail on the bridge of release 1.0 | r26 |
-| Size | about 50,000 instances | 46,021 synthesized cells; 53,370 placed cells without fill, taps and end caps, 1,040 of them spares | r26 |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 1.000 ns, slack >= 0 | +68.6 ps (`s_axis_tvalid` into the history bank address), +78.4 ps between registers | r33 |
+| Hold at FF, both modes | slack >= 0 | +5.8 ps `func`, +5.5 ps `shift` (`s_axis_tvalid` into the page input) | r33 |
+| Scan shift at 100 MHz, setup at SS | slack >= 0 | +4,737 ps (reset recovery +834 ps) | r33 |
+| Throughput, sustained workload | <= 36 cycles per position | 13.14, or 76.1 MB/s at 1 GHz (bench run workload) | r33 |
+| Power on the workload, TT (estimate) | <= 40.0 mW | 29.11 mW, 17.41 mW of it in the SRAMs (2.1: 61.48 mW) | r33 |
+| `core_clk` insertion delay, every corner | <= 350 ps | 277.2 / 223.9 / 197.0 ps at SS / TT / FF | r33 |
+| `core_clk` skew, every corner | <= 80 ps | 24.4 / 20.4 / 19.7 ps | r33 |
+| SRAM clock pins | each behind a gate, leading the registers | 13 of 13 gated; lead 47 to 70 ps at SS, 27 to 49 ps at FF; pin slew 54 ps at most | r33 |
+| Stream ports in core reset | low within 1 ns of `rst_n` falling, with or without `clk` | `s_axis_tready` 376.4 ps, `m_tok_valid` 433.0 ps at SS (`make reset_ports`) | r33 |
+| Outline | 1.6:1, 48% start | 328.320 x 205.200 um, 1.6000, 48.02% (67,371 um2 die) | r33 |
+| Pins and bumps of the tile | as release 2.2 | outline, 465 pins, pin order, abstract and bump list equal to 2.2.2's | r33 |
+| Scan chains | 8, lengths within 10% | 8 chains of 1,478 to 1,479 flops; the 52 spare flops off the chains | r33 |
+| SLVT share of instances | <= 28% | 1.83% (977 of 53,499) | r33 |
+| Grid share of tracks | M7 <= 30%, M6 <= 15% | M7 25.8%, M6 12.8% | r33 |
+| Static IR drop per rail (estimate) | <= 3% | VDD 1.59% (11.2 mV), VSS 1.77% (12.4 mV) | r33 |
+| No shape on M8, M9, V7, V8 | none | none | r33 |
+| DRC and LVS | clean | 0 violations; the sign-off run's draw checked 139 of 693 windows; LVS clean | r33 |
+| Spare cells within reach | every standard cell within 40 um of a group | 31.57 um at most, 52 groups | r33 |
+| Register port at any clock ratio | correct for any ratio and phase | bench run `clock_ratio` passes, and at 1 GHz in place of 900 MHz (`make clock_ratio_1ghz`); `make bridge_proof` proved; both controls fail on the bridge of release 1.0 | r33 |
+| Size | about 50,000 instances | 46,242 synthesized cells; 53,486 placed cells without fill, taps and end caps, 1,040 of them spares | r33 |
 
 The runs and their records are in [runs/](runs/README.rst), the
 specification in [doc/specification.rst](doc/specification.rst), the
@@ -122,39 +92,41 @@ in [doc/integration.rst](doc/integration.rst) and the review table in
 
 ## Closed and open
 
-Closed in release 2.2.2 (r31, r32): hand-off SPEF, timing models and reports
-from sign-off's extraction, the read-back timing `shift` through the clock
-gates with every endpoint that sign-off times, and the read-back passing in
-both modes. Closed in release 2.2.1 (r29, r30): hand-off SDC of plain commands with
-named reference pins, its read-back and controls, the byte-for-byte view
-compare, and paths relative to the checkout. Closed in release 2.2 (r24 to
-r28): the power breakdown of 2.1 and the plan derived from it, the gated
-SRAM clocks with their assertions and controls, the register set of 2.1 in
-the RTL, the tree step and clock report for the gates, the new base signed
-off in the same tile with the power goal met, and CI without the ECO.
+Closed in release 2.3 (r33, r34): both stream ports fall with the
+asynchronous core reset, checked by the locked bench, the four-state run
+and a timed check of the drop; the SRAM clock branches that keep the new
+layout's insertion under its limit; sign-off, own checks and hand-off
+views on the new layout. Closed in release 2.2.2 (r31, r32): hand-off
+SPEF, models and reports from sign-off's extraction and a read-back that
+passes in both modes. Closed in release 2.2.1 (r29, r30): plain hand-off
+SDC with named reference pins. Closed in release 2.2 (r24 to r28): the
+gated SRAM clocks with their assertions and controls, the power goal, and
+release 2.1's register set in the RTL.
 
 Open and weak points:
 
+- The drop of the stream ports runs through the synchronizer's clear arc,
+  which no timer follows by default: sign-off does not time it, the timing
+  models carry no arc for it, and only `make reset_ports` bounds it. A DMA
+  or coder on the core reset must take no transfer while `rst_n` is low
+  (integration notes, Core reset, DMA and coder).
+- The SRAM branches carry 35 to 50 ps of wire, so the lead at FF is 27 to
+  49 ps, and 86 macro input pins get a hold buffer, where 2.2 needed none.
+  The clock-tree stage judges the lead at SS only (review rows K3, K4).
+- Setup keeps +68.6 ps, on the page input (`s_axis_tvalid` into the
+  history bank address), and hold +5.5 ps at FF; the flow repairs hold to
+  10 ps by its own extraction.
 - The hand-off SDC names one reference pin a clock for every corner, where
-  sign-off counts from a register of each corner; the gap is 1.61 ps at
-  most in `func` and 1.42 ps in `shift`, within the read-back's 2 ps. A
-  timer that reads a `-reference_pin` from the capture side with
-  reconvergence credit reads the output groups 14 to 31 ps lower than
-  sign-off, and a timer that reads the kit's clock gate view with
-  `scan_en` held leaves the gated registers untimed in `shift`; the
-  integration notes say how the level above must read both.
+  sign-off counts from a register of each corner; the gap is 1.44 ps at
+  most in `func` and 0.42 ps in `shift`. A timer that reads a
+  `-reference_pin` from the capture side with reconvergence credit read
+  the output groups 14 to 31 ps lower than sign-off on 2.2's layout (r29),
+  and a timer that reads the kit's clock gate view with `scan_en` held
+  leaves the gated registers untimed in `shift`; the integration notes say
+  how the level above must read both.
 - The flow closes timing on its own extraction, which has no via
-  resistance and more capacitance on some nets than sign-off's; its clock
-  reaches the registers 9.0 ps later at SS. Sign-off and the hand-off use
-  sign-off's extraction.
-
-- Setup keeps +35.4 ps, on the output path from the last `pclk` flop of
-  scan chain 2 to `scan_out[2]` in `func`, and hold +8.3 ps at FF; the flow
-  repairs hold to 10 ps by its own extraction.
-- The SRAM gates hang near the tap, and the core clock's insertion at SS
-  rose from 283.8 ps to 310.6 ps, 39 ps under its limit. Four macros lead
-  the registers by up to 99 ps at SS, which costs setup only on paths into
-  the macros.
+  resistance and more capacitance on some nets than sign-off's. Sign-off
+  and the hand-off use sign-off's extraction.
 - Power, drop and every timing figure through the SRAMs rest on their
   typical-only views and the specification's macro power, so they are
   estimates. Sign-off's power leaves out glitches.
@@ -169,15 +141,18 @@ Open and weak points:
   900 MHz. `make clock_ratio_1ghz` runs it at 1 GHz from a patched copy
   (review row G2), so the signed-off bench itself has no phase at the
   rating.
-- The DRC deck runs on a fifth of the die's 693 windows in each run. Twenty
-  draws on the released layout checked 440 windows; the other 253 are not
-  checked (r27).
+- The DRC deck runs on a fifth of the die's 693 windows in each run. On
+  this layout the sign-off run's draw checked 139 windows; the other 554
+  are not checked by it.
 - The fakeram macros have no layout, so DRC and LVS see them as black boxes.
 - The sign-off command counts mutants 12, 94, 96 and 109 of its draw as
   survivors; `make mutant_proofs` proves that all four change no output.
-  Mutants 14 and 29, which hold a choice buffer's ce high, touch only
-  power: the command sets them aside as changing idle RAM pins and reads
-  that no output uses, and no test but the power figure sees such a fault.
+  It sets mutants 14 and 30 (a choice buffer's ce held high) and, in the
+  control draw, 90 (the price engine's choice write condition held) and
+  100 (the head table's write enable in reset) aside by rule, without a
+  run, as changing only idle RAM pins and reads that no output uses; no
+  test of ours is known to see them, and for 14 and 30 only the power
+  figure would.
 - Eight lanes buy no throughput over four, since the cost recurrence takes
   two cycles per position (specification, and review row F1).
 
@@ -236,11 +211,13 @@ side by side (`CI_JOBS`, four at a time):
 
 `make signoff` rebuilds the layout from a clean checkout to the GDS, proves
 the routed netlist equal to the RTL, runs the own checks (`make
-signoff_checks`) and then the whole sign-off command on
-`signoff/hyrrokkin_lz.toml`. The flow takes about three minutes to the GDS;
-most of the time goes to the command's mutants, DRC, power and drop checks,
-which run with eight threads (`SIGNOFF_THREADS`), about 18 minutes on this
-project's 15-core machine (run r26).
+signoff_checks`, among them `make reset_ports`, which times the stream
+ports' drop from `rst_n` through the synchronizer's clear at every corner)
+and then the whole sign-off command on `signoff/hyrrokkin_lz.toml`. The
+flow takes about four minutes to the GDS; most of the time goes to the
+command's mutants, DRC, power and drop checks, which run with eight
+threads (`SIGNOFF_THREADS`), about 18 to 30 minutes on this project's
+15-core machine (runs r26, r33).
 
 `make power_breakdown` splits sign-off's power by kind and unit and gives
 each SRAM's ce duty and each gate's enable duty (`POWER_BEFORE=DIR` adds an
@@ -261,11 +238,11 @@ HANDOFF_REFERENCE=DIR` compares the views with an earlier release's, built by
 `make handoff` (or `make eco_handoff` for release 2.1) from its commit: it
 fails on any change of the outline, pins, pin order or bumps, and on an arc
 that moves by more than `HANDOFF_ARC_LIMIT` (5 ps) at either corner unless
-the file `HANDOFF_CHANGED_ARCS` (`flow/handoff_changed_arcs.txt`, against
-2.1) lists it with its cause, reports every arc with its change and each
+the file `HANDOFF_CHANGED_ARCS` (`flow/handoff_changed_arcs_relayout.txt`,
+against 2.2.2) lists it with its cause, reports every arc with its change and each
 listed cause with its largest change, and compares every view file byte for
-byte (those named in `HANDOFF_SAME_FILES` must be equal). Against 2.2.1's
-views, run it with
+byte (those named in `HANDOFF_SAME_FILES` must be equal). Release 2.2.2,
+new views on 2.2.1's layout, was compared with
 `HANDOFF_CHANGED_ARCS=flow/handoff_changed_arcs_parasitics.txt
 HANDOFF_ARC_LIMIT=0` and the database, DEF, GDS, netlist, abstract and bumps
 in `HANDOFF_SAME_FILES`. `make handoff_ports HANDOFF_REFERENCE=DIR` gives the

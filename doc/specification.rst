@@ -642,15 +642,12 @@ by less than 40 ps at the slow corner. Our clock report gives each macro's
 insertion, lead and clock-pin slew at every corner, and fails where a macro
 clock pin has no gate on its path.
 
-We tried two other places for the gates. Hung on the tap net, where the
-first-level nets came too late for the lead, 11 gates loaded the root of
-every register's clock with their wires, and the tree came 47 ps later
-(351.9 ps of insertion at SS on the flow's estimate, over the limit). A
-branch buffer for each gate loaded the tap's input with 13 buffer inputs
-and cost 40 ps the same way, and a single branch buffer for all 13 was too
-slow on its long wire (leads of 19 to 39 ps). Hanging the 25 fF SRAM clock
-pins directly on inner tree nets, before the gates existed, gave 414 ps of
-insertion and 122 ps of skew.
+No gate hangs on the register tree, because every register's clock passes
+the tap net, and the gates' wires there delay the whole tree (by 47 ps on
+run r33's placement, over the insertion limit). A branch buffer for each
+gate would load the tap's input as much, and a single one for all 13 is too
+slow on its long wire. Hanging the 25 fF SRAM clock pins directly on inner
+tree nets, without gates, gave 414 ps of insertion and 122 ps of skew.
 
 A macro needs 50 ps of hold after its clock (the timer scales delays, not
 checks, by the 10% derate). With its clock 40 ps early, the register that
@@ -664,9 +661,8 @@ The lead shrinks at the fast corner, because about 35 to 50 ps of each
 branch is wire, which does not speed up with the cells, while the register
 tree below the tap is nearly all cells. In run r33 the leads are 47 to
 70 ps at SS but 27 to 49 ps at FF, and the repair puts a hold buffer on 86
-macro input pins (61 of them on the head table), where the gates hung on the tap
-net needed none. We keep the branches, since the tap net cost the
-insertion limit, and the 86 cells are well inside the size estimate.
+macro input pins (61 of them on the head table). The 86 cells are well
+inside the size estimate.
 
 Clock gates and crossings
 -------------------------

@@ -378,3 +378,14 @@ each run is in the file named in the first column.
      - 0
      - 46,242 synthesized, 53,486 placed without fill (1,040 spares)
      - 8,980 cells, 23,986 macros
+   * - `r34_release.rst <r34_release.rst>`_
+     - 2d590dd
+     - release 2.3 from a fresh clone: same layout, SIGNOFF PASS, make
+       handoff passes; CI; 17 DRC draws check 442 of 693 windows
+     - +68.6
+     - 0
+     - +5.5
+     - as r33
+     - 0
+     - as r33
+     - as r33

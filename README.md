@@ -25,14 +25,13 @@ too.
 and `m_tok_valid` with the asynchronous assertion of the core reset.**
 `make signoff SIGNOFF_ARGS=--record` at commit 0c4fad0 (run r33) gave
 `SIGNOFF PASS hyrrokkin_lz: 28 passed` with every own check passing, and
-`make handoff` built and read back every view. What 2.3 changes, against
-release 2.2:
+`make handoff` built and read back every view. `make signoff` on a fresh
+clone of the release commit 2d590dd rebuilds that layout byte for byte and
+gives `SIGNOFF PASS` (run r34). What 2.3 changes, against release 2.2:
 
 - both stream ports are gated with the core reset synchronizer's output,
   so they fall within 1 ns of `rst_n` falling whether or not `clk` runs
-  (376.4 ps and 433.0 ps at the slow corner, `make reset_ports`); before,
-  they stayed high until the next `clk` edge, and with `clk` stopped
-  through a reset a held token beat was offered again after the restart;
+  (376.4 ps and 433.0 ps at the slow corner, `make reset_ports`), and
   STATUS bits 1 and 2 read the gated ports;
 - the locked testbench is the one that checks this, and the four-state run
   checks both ports through a reset from an unknown start and through a
@@ -79,7 +78,7 @@ estimates.
 | Grid share of tracks | M7 <= 30%, M6 <= 15% | M7 25.8%, M6 12.8% | r33 |
 | Static IR drop per rail (estimate) | <= 3% | VDD 1.59% (11.2 mV), VSS 1.77% (12.4 mV) | r33 |
 | No shape on M8, M9, V7, V8 | none | none | r33 |
-| DRC and LVS | clean | 0 violations; the sign-off run's draw checked 139 of 693 windows; LVS clean | r33 |
+| DRC and LVS | clean | 0 violations in every draw; 17 draws checked 442 of 693 windows; LVS clean | r33, r34 |
 | Spare cells within reach | every standard cell within 40 um of a group | 31.57 um at most, 52 groups | r33 |
 | Register port at any clock ratio | correct for any ratio and phase | bench run `clock_ratio` passes, and at 1 GHz in place of 900 MHz (`make clock_ratio_1ghz`); `make bridge_proof` proved; both controls fail on the bridge of release 1.0 | r33 |
 | Size | about 50,000 instances | 46,242 synthesized cells; 53,486 placed cells without fill, taps and end caps, 1,040 of them spares | r33 |
@@ -141,9 +140,9 @@ Open and weak points:
   900 MHz. `make clock_ratio_1ghz` runs it at 1 GHz from a patched copy
   (review row G2), so the signed-off bench itself has no phase at the
   rating.
-- The DRC deck runs on a fifth of the die's 693 windows in each run. On
-  this layout the sign-off run's draw checked 139 windows; the other 554
-  are not checked by it.
+- The DRC deck runs on a fifth of the die's 693 windows in each run.
+  Seventeen draws on the released layout checked 442 windows; the other
+  251 are not checked (r34).
 - The fakeram macros have no layout, so DRC and LVS see them as black boxes.
 - The sign-off command counts mutants 12, 94, 96 and 109 of its draw as
   survivors; `make mutant_proofs` proves that all four change no output.

@@ -35,6 +35,18 @@ CI
 sign-off and the draws. The commits after it touch only ``README.md``,
 ``doc/`` and ``runs/``.
 
+Release bars
+------------
+
+``signoff run signoff/hyrrokkin_lz.toml --release -j 8 --out
+build/signoff_release`` in the checkout at 74c1dcf, on the same layout::
+
+   PASS  lock         3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS hyrrokkin_lz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``.ci/run`` on a clean clone of 74c1dcf with an empty HOME passed in 542 s.
+
 DRC draws
 ---------
 

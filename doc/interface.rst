@@ -180,7 +180,8 @@ every chunk is priced with one set of tables. ``apb_pready`` stays low until
 the write is applied, which takes at most one chunk's pricing time
 (256 x max(ceil(8 / PRICE_LANES), 2) core cycles plus a few, 527 at four
 or eight lanes) plus the bridge (Clocks of the register port).
-A read of PRICE[i] is served at once.
+A read of PRICE[i] waits for no chunk and ends within the bridge's time
+(Clocks of the register port).
 
 The price engine runs ahead of the token port. While ``m_tok_ready`` holds a
 beat, the trace may take the next token and stop at the one after it, and
@@ -204,8 +205,9 @@ priced                             chunk and the next. No chunk starts while it
                                    waits.
 PRICE write while no chunk is      Applied at once.
 priced
-PRICE read during traffic          Served at once with the entry as held. The
-                                   chunk being priced is not disturbed.
+PRICE read during traffic          Served without waiting for the chunk, with
+                                   the entry as held. The chunk being priced is
+                                   not disturbed.
 ERROR bit set by the page input    Set wins, and the bit reads 1 afterwards.
 and cleared by a write in the
 same cycle
@@ -320,15 +322,19 @@ First access after a core reset    Ends at once with ``apb_pslverr`` high while
 ================================== ===============================================
 
 Besides the core's own time, a register access ends at most five ``pclk``
-and four ``clk`` periods after ``apb_psel`` rises. The request leaves at the
-setup phase's ``pclk`` edge, two ``clk`` edges synchronize it and the next
-raises the acknowledge (for PRICE, the edge after the table answers). Two
-``pclk`` edges synchronize the acknowledge, the next raises ``apb_pready``
-and the access ends at the edge after that. An access that follows another
-at once first waits for the previous handshake to return to zero, which adds
-at most three ``clk`` periods and one ``pclk`` period.
-With a slow core its length follows the core clock (about 24 ``pclk``
-periods for back-to-back PRICE reads with ``clk`` at 100 MHz).
+and three ``clk`` periods after ``apb_psel`` rises, and a PRICE access at most
+five ``pclk`` and six ``clk`` periods. The request leaves at the setup phase's
+``pclk`` edge, two ``clk`` edges synchronize it and the next raises the
+acknowledge. For PRICE that edge requests the table instead. The table
+answers at the edge after, or one edge later when the price engine reads a
+literal price in that cycle (it reads one at most every second cycle), and the
+acknowledge rises at the edge after the answer. Two ``pclk`` edges
+synchronize the acknowledge, the next raises ``apb_pready`` and the access
+ends at the edge after that. An access that follows another at once first
+waits for the previous handshake to return to zero, which adds at most three
+``clk`` periods and one ``pclk`` period. With ``pclk`` at 250 MHz and ``clk``
+at 100 MHz, for example, a PRICE read ends within 80 ns of ``apb_psel``
+rising, or within 114 ns when it follows another access at once.
 
 Resets
 ======

@@ -1104,8 +1104,9 @@ counted the 11,705 taps and end caps of the placed design into its size.
 
 Scan, clock tree and repair add to the synthesized count. The margin holds
 only with one clock gate per table entry (a hold multiplexer per bit would add
-about 4,100 cells) and with no hold buffers on the macro inputs (about four
-per pin on 1,698 pins otherwise).
+about 4,100 cells) and with the SRAM clock lead, which keeps hold buffers off
+all but a few macro inputs (Core clock tree gives the count). Without the lead
+the macro inputs would need about four hold buffers each.
 
 Throughput
 ==========

@@ -6,9 +6,9 @@ an archival storage controller's compression engine. It takes 8 KB pages on a
 page, prices each 256-position chunk backward with eight price lanes and
 price tables loaded over APB, and sends literal and match tokens to the
 entropy coder, two per 64-bit beat. It is one flat level, `hyrrokkin_lz`, of
-46,021 synthesized cells and 13 SRAM macros in ASAP7 with the metal stack cut
-at M7, clocked at 1 GHz, with its APB register port in a clock of its own
-(up to 250 MHz) at any ratio to the core clock.
+about 46,000 synthesized cells and 13 SRAM macros in ASAP7 with the metal
+stack cut at M7, clocked at 1 GHz, with its APB register port in a clock of
+its own (up to 250 MHz) at any ratio to the core clock.
 
 ![Floorplan of the routed design](doc/images/floorplan.png)
 
